@@ -1,0 +1,130 @@
+Elastic-wave stencil tile specification
+=======================================
+
+The tile advances one brick of a staggered-grid orthorhombic elastic model
+by one leapfrog time step per pass. The brick streams in plane by plane on a
+64-bit AXI4-Stream and the updated brick streams out on a second one. The
+tile is one flat level, ``ewt_tile``, in ASAP7 at 1.40 GHz. The lane count
+``LANES`` (1 to 3) sizes the design, and a cell's full time step takes
+``18 / LANES`` cycles. Ports, beat formats and registers are given in the
+Interface of the elastic-wave stencil tile.
+
+Fields
+------
+
+Each cell holds nine binary16 fields, numbered in stream order.
+
+======  ======  ======================  ==============
+number  field   position in the cell    z stored at
+======  ======  ======================  ==============
+0       vx      (i + 1/2, j, k)         k
+1       vy      (i, j + 1/2, k)         k
+2       vz      (i, j, k + 1/2)         k
+3       sxx     (i, j, k)               k
+4       syy     (i, j, k)               k
+5       szz     (i, j, k)               k
+6       syz     (i, j + 1/2, k + 1/2)   k
+7       sxz     (i + 1/2, j, k + 1/2)   k
+8       sxy     (i + 1/2, j + 1/2, k)   k
+======  ======  ======================  ==============
+
+A field at a half offset along an axis is stored at the integer index below
+it. Each cell has one material index, 0 to 63, which selects an entry of the
+material table: the stiffness C11, C12, C13, C22, C23, C33, C44, C55, C66 and
+the buoyancy bx, by, bz, all binary16. Every update of a cell uses the entry
+of that cell's own index.
+
+Arithmetic
+----------
+
+Fields, coefficients and material entries are IEEE 754 binary16, with
+subnormals. Intermediate values are binary32. Each operation below rounds to
+binary32 with round to nearest, ties to even, in exactly the order given,
+and each result rounds once to binary16, also to nearest even.
+
+* A binary16 times binary16 product is exact in binary32 and is not rounded.
+* A binary16 operand of a binary32 operation is first widened, exactly.
+* Subnormal binary16 inputs and results are kept, never flushed.
+* A binary16 result beyond the largest finite value (65504) rounds to
+  infinity as IEEE 754 prescribes.
+* Infinities follow IEEE 754. Infinity minus infinity and zero times
+  infinity give NaN.
+* Any NaN, given or produced, gives the canonical NaN, 0x7FC00000 in binary32
+  and 0x7E00 in binary16. Payloads and signs of NaNs are not kept.
+* The sign of a zero follows IEEE 754 under round to nearest: an exact zero
+  sum is +0 unless both addends are -0, and the sign of a product is the
+  exclusive OR of the operands' signs.
+
+Every finite binary16 input is a multiple of 2^-24 and below 2^16 in
+magnitude. A derivative is then a multiple of 2^-48 and below 2^35, every
+product with a coefficient is a multiple of 2^-72 and below 2^53, and so no
+binary32 intermediate is subnormal or overflows. Binary32 subnormals and
+binary32 overflow therefore never occur and the binary32 units need not
+handle them. Only the final rounding to binary16 can underflow or overflow.
+
+Stencil
+-------
+
+A derivative along axis a (x, y or z) takes eight taps of a field f and the
+four coefficients of that axis, c1 to c4 (``COEF[4a]`` to ``COEF[4a+3]``),
+which hold the grid spacing and time step. Let i be the output cell's index
+along a. A forward derivative reads a field stored at integer positions for
+a result at +1/2, and a backward one reads a field at +1/2 for a result at an
+integer position.
+
+=========  ====================  ======================
+kind       plus tap, m = 0..3    minus tap, m = 0..3
+=========  ====================  ======================
+forward    ``f[i + 1 + m]``      ``f[i - m]``
+backward   ``f[i + m]``          ``f[i - 1 - m]``
+=========  ====================  ======================
+
+A tap whose index lies outside the brick along any axis reads +0. The eight
+products are ``p[2m] = c(m+1) * plus(m)`` and ``p[2m+1] = -c(m+1) * minus(m)``,
+exact in binary32, and the derivative is the balanced sum
+``D = ((p0 + p1) + (p2 + p3)) + ((p4 + p5) + (p6 + p7))``.
+
+The velocity half-step reads the stresses of the previous step, and the
+stress half-step reads the velocities just computed in the same pass.
+
+======  ================================================  ===========================================
+result  derivatives (field, axis, kind)                   update
+======  ================================================  ===========================================
+vx      Dx = (sxx, x, fwd), Dy = (sxy, y, bwd),           ``vx + bx * ((Dx + Dy) + Dz)``
+        Dz = (sxz, z, bwd)
+vy      Dx = (sxy, x, bwd), Dy = (syy, y, fwd),           ``vy + by * ((Dx + Dy) + Dz)``
+        Dz = (syz, z, bwd)
+vz      Dx = (sxz, x, bwd), Dy = (syz, y, bwd),           ``vz + bz * ((Dx + Dy) + Dz)``
+        Dz = (szz, z, fwd)
+sxx     E1 = (vx, x, bwd), E2 = (vy, y, bwd),             ``sxx + ((C11 * E1 + C12 * E2) + C13 * E3)``
+        E3 = (vz, z, bwd)
+syy     E1, E2, E3 as for sxx                             ``syy + ((C12 * E1 + C22 * E2) + C23 * E3)``
+szz     E1, E2, E3 as for sxx                             ``szz + ((C13 * E1 + C23 * E2) + C33 * E3)``
+syz     Dp = (vz, y, fwd), Dq = (vy, z, fwd)              ``syz + C44 * (Dp + Dq)``
+sxz     Dp = (vz, x, fwd), Dq = (vx, z, fwd)              ``sxz + C55 * (Dp + Dq)``
+sxy     Dp = (vy, x, fwd), Dq = (vx, y, fwd)              ``sxy + C66 * (Dp + Dq)``
+======  ================================================  ===========================================
+
+Each ``+`` and ``*`` in the update column is one binary32 operation, taken
+left to right as bracketed, and the result is rounded to binary16. The
+velocities in the stress rows are the new ones. The nine velocity
+derivatives and nine stress derivatives make 18 derivatives per cell.
+
+Passes
+------
+
+A pass updates the ``nz`` planes of one brick and sends them out in order.
+Passes can follow each other with no gap: a start written while a pass runs
+is queued with the same size, coefficients and material table, and its
+planes follow the running pass's last plane. The two passes are separate
+bricks, so a z tap of one pass never reads a plane of the other.
+
+Pass order and dependent passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output of a pass may be fed back as the input of the next one. The tile
+therefore finishes every pass on its own input: once the running pass has
+taken its last input plane, the tile runs steps without input (zero planes)
+for as long as the queued pass has not offered its first beat, and goes on
+with the queued pass's planes as soon as it has. Only the last pass of a run
+then ends on a full flush of zero planes.
