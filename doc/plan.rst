@@ -128,3 +128,105 @@ taken its last input plane, the tile runs steps without input (zero planes)
 for as long as the queued pass has not offered its first beat, and goes on
 with the queued pass's planes as soon as it has. Only the last pass of a run
 then ends on a full flush of zero planes.
+
+Plane window and banks
+----------------------
+
+The window holds 16 planes in 16 single-port SRAMs of 256 words by 128
+bits. A word holds the eight cells of one group of one field, cell c in bits
+``[16c+15:16c]``, at address ``field * 25 + group``. Steps of the pass
+schedule are numbered t, and the plane taken in step t lives in ring slot
+``t mod 16``, which is bank ``t mod 8`` and macro ``(t div 8) mod 2`` of that
+bank. Any eight consecutive planes therefore lie in eight different banks,
+and one cycle can read one word from each.
+
+In step t the tile takes input plane t, computes velocity on plane t - 4
+from the stresses of planes t - 8 to t, computes stress on plane t - 8 from
+the velocities of planes t - 12 to t - 4, and sends plane t - 13. Stress
+runs a fixed number of group slots behind velocity, enough to cover the
+velocity pipeline from read to write-back, so the newest velocity plane that
+stress reads has been written back earlier in the same step. A plane is
+final after its last use by stress, which is why plane t - 13 is sent during
+step t. Input may run one plane ahead of the step being computed.
+
+Each ring slot records the pass and the z index of the plane that it holds,
+or that it holds no plane (a step without input). A z tap that falls on a
+slot of another pass, on a step without input, or outside 0 to ``nz - 1``
+reads +0, and so do x and y taps outside the brick.
+
+A ring slot, and a slot of the material index ring, is written only after
+the last read of the plane that held it. A scoreboard for each slot holds
+the write back until then, and an assertion checks it. Each macro serves at
+most one access per cycle, which is also checked by an assertion.
+
+Material index ring
+~~~~~~~~~~~~~~~~~~~
+
+The index SRAM (256 words by 64 bits) holds one word of eight 6-bit indices
+for each group. Velocity on plane t - 4 and stress on plane t - 8 read it,
+and stress can trail into later steps. For planes of at most 16 groups the
+SRAM is addressed as 16 planes of 16 words, at ``(t mod 16) * 16 + group``.
+For larger planes it is addressed as 10 planes of 25 words, at
+``(t mod 10) * 25 + group``. The 16-plane form is needed because with very
+small planes the stress lag spans more than one step, and a ten-plane ring
+would then make the index write of plane t wait for stress on plane t - 10,
+which itself waits for plane t.
+
+Freeze
+------
+
+The freeze keeps the output legal under back-pressure without a deep
+buffer. Let ``plane_out_tready`` be low before clock edge E1.
+
+=====  ==============================================================================
+edge   event
+=====  ==============================================================================
+E1     the port flop ``ready_q`` captures the low ready
+E2     the ``freeze_*`` replicas capture ``run = ready_q | out_idle``, and the plane-in
+       ready register loads the same value
+E3     no gated clock has an edge; every pipeline stage and every SRAM holds its state
+=====  ==============================================================================
+
+``out_idle`` is high while the skid buffer and the transmitter hold no beat,
+so a receiver that holds ready low until it sees valid does not stop the
+pipeline that would produce the beat. The skid buffer and the transmitter
+run on the free clock and take every word that was read up to E2. The
+stream-out read stage issues a read only while the skid buffer has room for
+every word in flight and two more. Resuming is the mirror image: ready high
+before E1, ``ready_q`` high at E1, the replicas at E2, and the first gated
+edge at E3.
+
+Every SRAM's clock passes through a clock gate driven by the replica of the
+stage that drives its inputs, so a frozen macro sees no edge and its read
+data stays on its outputs until the capture register takes it. The material
+table's gate also opens for a table write, which software can issue while
+the tile is idle and frozen. Each clock gate's enable is the replica's
+``run`` OR the core reset, and the replicas reset to run, so a reset always
+reaches a frozen pipeline.
+
+Clocks, resets and modes
+------------------------
+
+=============  =========  ==============================  ==========================
+clock          port       period                          domain
+=============  =========  ==============================  ==========================
+core           ``clk``    0.714 ns (1.40 GHz)             everything but the register port
+register port  ``reg_clk``10 ns, asynchronous             register port handshake
+=============  =========  ==============================  ==========================
+
+Setup uncertainty is 21 ps and hold uncertainty 8 ps. The modes are
+``func`` and ``shift``, in which both clocks run at 100 MHz with
+``scan_en`` and ``test_mode`` high. Each domain has its own reset, asserted
+asynchronously and released through a two-stage ``reset_sync``. Every other
+flop has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one. ``test_mode`` bypasses the reset synchronizers so that
+scan controls the resets directly.
+
+The register port crosses to the core with a toggle handshake through
+two-stage synchronizers in each direction, and each side sees the other's
+reset through a further synchronizer. The minimum reset length of 40 ns
+follows from that crossing: the register side must see a core reset, which
+takes up to three ``reg_clk`` periods through its synchronizer, and abort its
+handshake before the core leaves reset. The core's own needs (two cycles of
+synchronizer, one of freeze replica, and the pipeline's synchronous resets)
+are far shorter.
