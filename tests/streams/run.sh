@@ -1,0 +1,53 @@
+#!/bin/bash
+# stream unit testbenches in Verilator; exits non-zero unless every run passes
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+rtl=$here/../../rtl
+build=${BUILD:-/var/cache/ewt/streams}
+mkdir -p "$build"
+status=0
+
+compile() {
+  local top=$1 module=$2
+  verilator --binary --timing -Wno-INITIALDLY -Wno-WIDTHEXPAND --top-module "$top" \
+    -Mdir "$build/obj_$top" -o sim "$here/$top.sv" "$rtl/$module.sv" > "$build/$top.build.log" 2>&1 \
+    || { echo "FAIL $top: build, see $build/$top.build.log"; status=1; return 1; }
+}
+
+run() {
+  local top=$1
+  shift
+  local log
+  log=$("$build/obj_$top/sim" "$@" 2>&1)
+  local line
+  line=$(echo "$log" | grep -E '^(PASS|FAIL)' | head -1)
+  if [[ $line == PASS* ]]; then
+    echo "$line"
+  else
+    echo "FAIL $top $*"
+    echo "$log" | grep ERROR | head -5
+    status=1
+  fi
+}
+
+cases=(
+  "+seed=1"
+  "+seed=2"
+  "+seed=3 +groups=1 +planes=1 +passes=4"
+  "+seed=4 +groups=1 +planes=2 +passes=3 +reset_at=7"
+  "+seed=5 +groups=2 +planes=4 +passes=3 +reset_at=100"
+  "+seed=6 +groups=25 +planes=3 +passes=3"
+  "+seed=7 +groups=25 +planes=2 +passes=3 +reset_at=1500"
+  "+seed=8 +groups=16 +planes=2 +passes=2"
+)
+
+for top in tb_stream_in:stream_in tb_stream_out:stream_out; do
+  bench=${top%%:*}
+  module=${top##*:}
+  compile "$bench" "$module" || continue
+  for c in "${cases[@]}"; do
+    # shellcheck disable=SC2086
+    run "$bench" $c
+  done
+done
+exit $status
