@@ -195,12 +195,15 @@ asserted alone or together, in any order.
 reset values, STATUS to zero, every pass in progress is dropped together
 with the beats already taken, and the frozen state is cleared. While it is
 asserted and for two ``clk`` cycles after release, ``plane_in_tready`` and
-``plane_out_tvalid`` are low. A register request that has not been
+``plane_out_tvalid`` are low. Both are forced low as soon as ``rst_n`` falls,
+so no beat is transferred on the first edge of a reset. A register request that has not been
 acknowledged when ``rst_n`` is asserted waits and is carried out once the
 core is out of reset, then acknowledged.
 
-``reg_rst_n`` clears the register port. ``reg_ack`` is low while it is
-asserted and for two ``reg_clk`` cycles after release. The core keeps its
+``reg_rst_n`` clears the register port. ``reg_ack`` is a register, so it
+is low from the first ``reg_clk`` edge after assertion until two cycles after
+release. An acknowledge that is already high when ``reg_rst_n`` falls ends at
+that edge, and its transfer is complete. The core keeps its
 configuration and any pass runs on. A request that was in progress when
 ``reg_rst_n`` was asserted is not acknowledged, and whether it took effect
 is not defined. A request may be presented in the first ``reg_clk`` cycle

@@ -230,3 +230,61 @@ takes up to three ``reg_clk`` periods through its synchronizer, and abort its
 handshake before the core leaves reset. The core's own needs (two cycles of
 synchronizer, one of freeze replica, and the pipeline's synchronous resets)
 are far shorter.
+
+Group schedule
+--------------
+
+The sequencer issues group slots back to back. A slot pairs velocity on
+one group of plane z with stress on plane z - 4, two slots behind in the
+global group order, so that the newest velocities that stress reads are
+written back before stress reads them. A slot lasts ``144 / LANES`` cycles
+(144 at one lane) and starts in the cycle after the previous slot ends, as
+soon as that group of the input plane, and its index word, are written. The
+only bubbles are slots that wait for input.
+
+The 18 derivative types of a slot are computed in a fixed order, in six
+triples of velocity (V) and stress (S) types:
+
+=======  ===========================================================
+triple   types
+=======  ===========================================================
+1        V (sxx, x, fwd), V (sxy, y, bwd), V (sxz, z, bwd)
+2        S (vx, x, bwd), S (vy, y, bwd), S (vz, z, bwd)
+3        V (sxy, x, bwd), V (syy, y, fwd), V (syz, z, bwd)
+4        S (vz, x, fwd), S (vx, y, fwd), S (vx, z, fwd)
+5        V (sxz, x, bwd), V (syz, y, bwd), V (szz, z, fwd)
+6        S (vy, x, fwd), S (vz, y, fwd), S (vy, z, fwd)
+=======  ===========================================================
+
+The x, y, z order within each triple keeps the uses of the single depth
+buffer apart. A fixed table gives, for every cycle of the slot, the read of
+the velocity plane's macro, the read of the stress plane's macro, and the
+six depth reads, which take one word from every bank. Words outside the
+brick and depth taps of another pass, of a step without input or outside
+the brick are not read, and the bank's capture register loads zero.
+
+=========================  ======================================================
+macro                      accesses per group slot at two lanes (72 cycles)
+=========================  ======================================================
+stress plane (busiest)     39 reads, 5 depth reads, 6 write-backs: 50
+velocity plane             36 reads, 5 depth reads, 3 write-backs: 44
+input plane                1 depth read, 71 cycles free for 9 stream writes
+output plane               66 cycles free for 9 stream reads
+=========================  ======================================================
+
+At one lane the slot is twice as long for the same accesses. Write-backs,
+stream writes and stream reads take the cycles that the table leaves free,
+in that order of priority. At three lanes a slot needs 53 cycles against
+the ideal 48, because the schedule does not reuse x words between groups,
+so three lanes run at about 90% of their ideal rate.
+
+A read reaches the tap buffers five cycles after its table cycle (command
+register, bank input register, macro, capture register, tap buffer). The
+selected taps pass a broadcast register at each lane's input, the lane takes
+11 cycles, and the results are gathered per cell and drained one cell per
+cycle into the velocity, normal and shear update pipelines (12, 12 and 9
+cycles), whose words are written back in free cycles of their macro.
+
+Plane q is offered to stream out once stress on plane q + 4 has issued all
+of its reads, and its ring slot is granted to stream in again once stream
+out has read it.

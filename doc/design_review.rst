@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it. Each fault below was shown with a
+failing case. The plan was changed to the fix given, and no requirement was
+eased. The second part of the table holds cases found by a later reading of
+the plan and the requirements. Runs named ``test=...`` are runs of the
+top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A freeze begins while a window macro has a read in flight. The
+       capture register is gated, the macro clock is not, so the macro reads
+       the next address and the first read is lost on resume.
+     - serious
+     - Every macro clock passes through a clock gate driven by the freeze
+       replica of the stage that drives its inputs.
+     - ``test=freeze``: ready drops of 1, 2, 3 and many cycles at every beat
+       position of a group, bit-exact
+   * - R2
+     - The stream and register handshakes accept on frozen edges and on
+       the first edge of a reset, and a second replica level would move the
+       stop past the third edge.
+     - serious
+     - One replica level. ``plane_in_tready`` comes from an ungated register
+       loaded from the port flop, and both stream handshakes are forced low
+       as soon as ``rst_n`` falls. ``reg_ack`` is a register that is low
+       from the first edge of its reset.
+     - ``test=freeze`` and ``test=reset``, with beats counted at both
+       streams and handshake assertions
+   * - R3
+     - At power-up with ``plane_out_tready`` low, every clock gate closes
+       before the pipeline's synchronous resets act, so state stays unknown.
+     - serious
+     - Each gate's enable is run OR reset, and the replicas reset to run.
+       The minimum reset length is specified.
+     - ``test=reset`` with ready held low, and the four-state reset
+       simulation
+   * - R4
+     - With plane-in valid withheld at random, a fixed write slot misses
+       its deadline and velocity reads the old plane's word.
+     - serious
+     - A plane-in buffer of at least one group, stream writes in any free
+       cycle of their macro, and a group issued only once its words of the
+       input plane are written.
+     - ``test=gaps``: long valid gaps at every group position, and the
+       written-before-read assertion
+   * - R5
+     - A flush of 13 zero planes after every pass holds the rate under 98%
+       unless nz exceeds 600.
+     - serious
+     - Back-to-back passes with a queued start, z taps across a pass
+       boundary read as zero, and a flush only at the end of a run.
+     - ``test=workload``, which prints ``FIGURE rate_pct``
+   * - R6
+     - With one or two groups per plane, stress on plane t - 8 still reads
+       an index slot that stream in overwrites with plane t + 2.
+     - serious
+     - A scoreboard holds each ring and index write back until the old
+       plane's last read, with an assertion.
+     - ``test=gaps`` (smallest bricks with plane-in always valid)
+   * - R7
+     - At three lanes one broadcast window leaves lanes idle, 89% of ideal.
+     - serious
+     - The network broadcasts the current and the next derivative type's
+       windows and each lane picks one. The update unit scales with LANES.
+     - ``test=workload`` at the chosen LANES, and short runs at the other
+       legal values
+   * - R8
+     - A configuration write lands on whichever core cycle its
+       synchronizer resolves, so the model cannot say which cells used it.
+     - moderate
+     - Configuration writes during a pass are refused and flagged, and
+       table entries go through a 192-bit staging register.
+     - ``test=config``
+   * - R9
+     - Illegal brick sizes corrupt the ring (27 groups) or split a group
+       across rows (nx = 12).
+     - moderate
+     - A start with an illegal size is refused and sets ``size_error``.
+     - ``test=config``, each illegal size
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A receiver that raises ``plane_out_tready`` only after it sees valid
+       freezes the pipeline before any beat is made, and both sides wait.
+     - serious
+     - The freeze is released while the skid buffer and the transmitter are
+       empty (``run = ready_q | out_idle``).
+     - ``test=handshake``, receiver that waits for valid
+   * - S2
+     - With a queued pass whose input is the running pass's output, the tile
+       waits for the queued plane 0 before it finishes the running pass, and
+       hangs.
+     - serious
+     - After the running pass's last input plane, steps without input run
+       while the queued pass has not offered its first beat.
+     - ``test=dependent``, output fed back as input with nz = 8
+   * - S3
+     - A material table write while the tile is idle and frozen is
+       acknowledged but never reaches the macro, whose clock is gated.
+     - serious
+     - The table's clock gate and its input stage also open on a table
+       write.
+     - ``test=handshake``, table write with ready held low
+   * - S4
+     - A core reset shorter than a register clock period is missed by the
+       register side, which keeps a stale request and starts an unrequested
+       pass.
+     - serious
+     - Each side sees the other's reset through a synchronizer and aborts
+       or repeats its handshake, and both resets are at least 40 ns long.
+     - ``test=reset``, each reset alone at 40 ns in each phase of a
+       register transfer
+   * - S5
+     - With one-group planes the stress lag exceeds a step, and a ten-plane
+       index ring deadlocks at step 10.
+     - serious
+     - Planes of at most 16 groups use a 16-plane index ring of 16 words.
+     - ``test=gaps``, nx = 8 and ny = 1 with at least 12 planes
