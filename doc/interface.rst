@@ -196,9 +196,12 @@ reset values, STATUS to zero, every pass in progress is dropped together
 with the beats already taken, and the frozen state is cleared. While it is
 asserted and for two ``clk`` cycles after release, ``plane_in_tready`` and
 ``plane_out_tvalid`` are low. Both are forced low as soon as ``rst_n`` falls,
-so no beat is transferred on the first edge of a reset. A register request that has not been
-acknowledged when ``rst_n`` is asserted waits and is carried out once the
-core is out of reset, then acknowledged.
+so no beat is transferred on the first edge of a reset. A register request that the core carried
+out before ``rst_n`` fell can still be acknowledged while ``rst_n`` is
+asserted, because the acknowledge takes up to four ``reg_clk`` cycles to
+cross, and its effect is then cleared by the reset. A request that has not
+been acknowledged when ``rst_n`` is released is carried out after the reset
+and then acknowledged.
 
 ``reg_rst_n`` clears the register port. ``reg_ack`` is a register, so it
 is low from the first ``reg_clk`` edge after assertion until two cycles after
@@ -206,7 +209,7 @@ release. An acknowledge that is already high when ``reg_rst_n`` falls ends at
 that edge, and its transfer is complete. The core keeps its
 configuration and any pass runs on. A request that was in progress when
 ``reg_rst_n`` was asserted is not acknowledged, and whether it took effect
-is not defined. A request may be presented in the first ``reg_clk`` cycle
+is not defined. This also holds when both resets meet a request. A request may be presented in the first ``reg_clk`` cycle
 after either reset is released. It is acknowledged once both domains are out
 of reset.
 
