@@ -1,0 +1,34 @@
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0] addr_in,
+  input  logic we_in,
+  input  logic [255:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [255:0] memory [64];
+
+  always @(posedge clk) begin
+    // write replaces the word, and an unknown control spoils what it may touch
+    if (ce_in !== 1'b0 && we_in !== 1'b0) begin
+      if ($isunknown(addr_in)) begin
+        for (int word = 0; word < 64; word++) begin
+          memory[word] <= 'x;
+        end
+      end else if (ce_in === 1'b1 && we_in === 1'b1) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        memory[addr_in] <= 'x;
+      end
+    end
+
+    // old word on a write, unknown after an edge without ce_in
+    if (ce_in === 1'b1) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

@@ -1,0 +1,5 @@
+rtl/sync_2ff.sv
+rtl/reset_sync.sv
+rtl/reg_port.sv
+rtl/tile_regs.sv
+tests/unit_regs/tb_regs.sv
