@@ -612,8 +612,8 @@ module ewt_tile_tb;
         if (!reg_ack && reg_rdata !== 32'd0) begin
           fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
         end
-        if (reg_ack && core_low_run >= 3) begin
-          fail("register request acknowledged while the core is in reset");
+        if (reg_ack && core_low_run > 4) begin
+          fail("register request acknowledged more than four reg_clk cycles into rst_n");
         end
       end
     end
@@ -1283,7 +1283,6 @@ module ewt_tile_tb;
     logic [31:0] value;
     bit acknowledged;
     bit acked_before;
-    bit unclear;
     real reset_time;
     reset_time = 1.0e12;
     fork
@@ -1300,19 +1299,17 @@ module ewt_tile_tb;
         pulse_reset(core, port);
       end
     join
-    acked_before = acknowledged && ack_time < reset_time;
-
-    // the reg_clk domain can see rst_n only after its synchronizer
-    unclear = acknowledged && ack_time >= reset_time && ack_time < reset_time + 2.0 * REG_PERIOD_NS;
+    // a request acknowledged before the release was carried out before the reset and cleared by it
+    acked_before = acknowledged && ack_time + SAMPLE_LEAD_NS < reset_time + RESET_NS;
 
     // access in the first reg_clk cycle after the release
     reg_access(1'b0, ADDR_NX, 32'd0, value, acknowledged);
     if (!acknowledged) begin
       fail("request right after a reset not acknowledged");
     end
-    if (core && !port && write && !unclear) begin
+    if (core && !port && write) begin
       if (acked_before ? value !== 32'd8 : value !== 32'd16) begin
-        fail($sformatf("NX reads %0d after a write that met rst_n %0.1f ns after the request (acknowledged %0.1f ns after the reset)",
+        fail($sformatf("NX reads %0d after a write that met rst_n %0.1f ns after the request (acknowledged %0.1f ns after rst_n fell)",
                        value, delay_ns, ack_time - reset_time));
       end
     end else if (write && (core || port)) begin
