@@ -1,0 +1,1144 @@
+module tile_ctrl #(
+  parameter int LANES = 2,
+  parameter int TAG_W = 10
+) (
+  input  logic                         clk_free,
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         cfg_req,
+  input  logic                         cfg_we,
+  input  logic [11:0]                  cfg_addr,
+  input  logic [31:0]                  cfg_wdata,
+  output logic                         cfg_ack,
+  output logic [31:0]                  cfg_rdata,
+  input  logic                         plane_out_tready,
+  input  logic                         out_idle,
+  output logic                         run_next,
+  output logic [2:0]                   freeze_bank,
+  output logic                         freeze_align,
+  output logic [LANES-1:0]             freeze_lane,
+  output logic                         freeze_update,
+  output logic                         freeze_table,
+  output logic                         freeze_control,
+  output logic                         freeze_stream_in,
+  output logic                         freeze_stream_out,
+  output logic [4:0]                   groups,
+  output logic [15:0]                  nz,
+  output logic [1:0]                   start_count,
+  output logic [191:0]                 coef,
+  output logic                         mat_we,
+  output logic [5:0]                   mat_addr,
+  output logic [191:0]                 mat_wdata,
+  input  logic                         pass_done,
+  input  logic                         stream_error,
+  input  logic                         beat_waiting,
+  output logic                         in_grant,
+  output logic [3:0]                   in_slot,
+  output logic [7:0]                   in_index_base,
+  input  logic                         in_take,
+  input  logic [4:0]                   in_groups_done,
+  input  logic                         in_plane_done,
+  input  logic                         sw_req,
+  input  logic [3:0]                   sw_slot,
+  input  logic [7:0]                   sw_addr,
+  output logic                         sw_gnt,
+  input  logic                         sr_req,
+  input  logic [3:0]                   sr_slot,
+  input  logic [7:0]                   sr_addr,
+  output logic                         sr_gnt,
+  output logic                         sr_rvalid,
+  output logic [2:0]                   sr_bank,
+  output logic                         so_req,
+  output logic [3:0]                   so_slot,
+  output logic                         so_last,
+  input  logic                         so_take,
+  input  logic                         so_read_done,
+  input  logic                         wb_req,
+  input  logic [3:0]                   wb_slot,
+  input  logic [7:0]                   wb_address,
+  input  logic                         wb_velocity_last,
+  output logic                         wb_gnt,
+  output logic [7:0][1:0]              bank_ce,
+  output logic [7:0][1:0]              bank_we,
+  output logic [7:0][1:0][7:0]         bank_address,
+  output logic [7:0]                   bank_write_stream,
+  output logic [7:0]                   bank_read_macro,
+  output logic [7:0]                   bank_read_zero,
+  output logic [2:0]                   velocity_bank,
+  output logic                         velocity_load,
+  output logic                         velocity_buffer,
+  output logic [2:0]                   velocity_word,
+  output logic [2:0]                   stress_bank,
+  output logic                         stress_load,
+  output logic                         stress_buffer,
+  output logic [2:0]                   stress_word,
+  output logic                         depth_load,
+  output logic [LANES-1:0]             lane_valid,
+  output logic [LANES-1:0][1:0]        lane_axis,
+  output logic [LANES-1:0][TAG_W-1:0]  lane_tag,
+  output logic [LANES-1:0][7:0][2:0]   lane_cell,
+  output logic [LANES-1:0][7:0][3:0]   lane_offset,
+  output logic [LANES-1:0][7:0][2:0]   lane_rotate,
+  output logic [LANES-1:0][7:0][2:0]   lane_kind,
+  output logic [LANES-1:0][7:0]        lane_stress,
+  output logic                         velocity_old_load,
+  output logic                         stress_old_load,
+  output logic [3:0]                   stress_old_field,
+  output logic                         material_start,
+  output logic [7:0]                   velocity_index_address,
+  output logic [7:0]                   stress_index_address,
+  output logic [3:0]                   velocity_valid,
+  output logic [3:0][3:0]              velocity_slot,
+  output logic [3:0][4:0]              velocity_group,
+  output logic [3:0]                   stress_valid,
+  output logic [3:0][3:0]              stress_slot,
+  output logic [3:0][4:0]              stress_group
+);
+
+  // stress runs this many groups behind velocity on plane z + 4
+  localparam logic [2:0] STRESS_LAG = 3'd2;
+  localparam int CONSUME_CYCLES = 144 / LANES;
+
+  // configuration registers
+  logic [4:0] nx;
+  logic [4:0] ny;
+  logic [1:0] row_groups;
+  logic       busy;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0] unused_nx;
+  logic       unused_busy;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign unused_nx = nx;
+  assign unused_busy = busy;
+
+  tile_regs #(.LANES(LANES)) u_regs (
+    .clk          (clk_free),
+    .rst          (rst),
+    .cfg_req      (cfg_req),
+    .cfg_we       (cfg_we),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_ack      (cfg_ack),
+    .cfg_rdata    (cfg_rdata),
+    .nx           (nx),
+    .ny           (ny),
+    .nz           (nz),
+    .groups       (groups),
+    .row_groups   (row_groups),
+    .coef         (coef),
+    .mat_we       (mat_we),
+    .mat_addr     (mat_addr),
+    .mat_wdata    (mat_wdata),
+    .start_count  (start_count),
+    .pass_done    (pass_done),
+    .stream_error (stream_error),
+    .busy         (busy)
+  );
+
+  // freeze: port flop, then one level of replicas that drive the clock gates
+  logic ready_q;
+
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      ready_q <= 1'b1;
+    end else begin
+      ready_q <= plane_out_tready;
+    end
+  end
+
+  assign run_next = ready_q | out_idle;
+
+  // The material table and its input stage also run for the two edges of a
+  // table write, so a write while frozen and idle is not lost.
+  logic mat_we_q;
+
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      mat_we_q <= 1'b0;
+    end else begin
+      mat_we_q <= mat_we;
+    end
+  end
+
+  assign freeze_table = freeze_update | mat_we | mat_we_q;
+
+  // the table takes its write data straight from the staging registers
+  logic [191:0] mat_wdata_q;
+
+  always_ff @(posedge clk_free) begin
+    mat_wdata_q <= mat_wdata;
+  end
+
+  always_ff @(posedge clk_free) begin
+    assert (rst !== 1'b0 || !(mat_we_q && mat_wdata != mat_wdata_q))
+      else $error("tile_ctrl: staging words changed during a table write");
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      freeze_bank <= '1;
+      freeze_align <= 1'b1;
+      freeze_lane <= '1;
+      freeze_update <= 1'b1;
+      freeze_control <= 1'b1;
+      freeze_stream_in <= 1'b1;
+      freeze_stream_out <= 1'b1;
+    end else begin
+      freeze_bank <= {3{run_next}};
+      freeze_align <= run_next;
+      freeze_lane <= {LANES{run_next}};
+      freeze_update <= run_next;
+      freeze_control <= run_next;
+      freeze_stream_in <= run_next;
+      freeze_stream_out <= run_next;
+    end
+  end
+
+  // schedule table
+  logic [7:0] frame_cycle;
+  logic [7:0] frame_last;
+  logic [7:0] consume_delay;
+  logic [7:0] material_cycle;
+  logic [9:0] velocity_op;
+  logic [9:0] stress_op;
+  logic       depth_op;
+
+  group_schedule #(.LANES(LANES)) u_schedule (
+    .cycle          (frame_cycle),
+    .frame_last     (frame_last),
+    .consume_delay  (consume_delay),
+    .material_cycle (material_cycle),
+    .velocity_op    (velocity_op),
+    .stress_op      (stress_op),
+    .depth_op       (depth_op)
+  );
+
+  // plane numbers are 16-bit and compared by their signed difference
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic earlier(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] difference;
+    difference = a - b;
+    return difference[15];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // sequencer state
+  logic        active;
+  logic        wide_ring;
+  logic [15:0] in_plane;
+  logic [3:0]  in_index_slot;
+  logic [3:0]  in_pass;
+  logic [15:0] planes_left;
+  logic [1:0]  starts_taken;
+  logic [15:0] taken_plane;
+  logic        taken_done;
+  logic [15:0] slot_valid;
+  logic [15:0][3:0] slot_pass;
+  logic [15:0] slot_last;
+  logic [15:0] slot_busy;
+  logic [15:0] index_busy;
+  logic [4:0]  live;
+  logic        used;
+
+  logic [15:0] v_plane;
+  logic [4:0]  v_group;
+  logic [1:0]  v_x;
+  logic [4:0]  v_y;
+  logic [3:0]  v_index_slot;
+  logic [15:0] s_plane;
+  logic [4:0]  s_group;
+  logic [1:0]  s_x;
+  logic [4:0]  s_y;
+  logic [3:0]  s_index_slot;
+  logic [2:0]  s_hold;
+  logic [15:0] s_done_plane;
+  logic [15:0] out_plane;
+
+  logic        frame_active;
+  logic        frame_end;
+  logic        frame_start;
+  logic [1:0]  frame_id;
+
+  logic        start_pending;
+  logic [4:0]  last_group;
+  logic [1:0]  last_x;
+  logic [3:0]  index_slots_last;
+
+  assign start_pending = start_count != starts_taken;
+  assign last_group = groups - 5'd1;
+  assign last_x = row_groups - 2'd1;
+  assign index_slots_last = wide_ring ? 4'd9 : 4'd15;
+  assign frame_end = frame_active & (frame_cycle == frame_last);
+
+  // The depth masks are taken from registers, so a slot tag that changed in the
+  // cycle before holds the next group slot back by one cycle.
+  logic [8:0] v_depth_q;
+  logic [8:0] s_depth_q;
+  logic       tags_settled;
+
+  // input plane needed by the next velocity group
+  logic [15:0] need_plane;
+  logic [3:0]  need_slot;
+  logic        need_assigned;
+  logic        need_written;
+  logic        velocity_ready;
+
+  assign need_plane = v_plane + 16'd4;
+  assign need_slot = need_plane[3:0];
+  assign need_assigned = earlier(need_plane, in_plane);
+  assign need_written = !slot_valid[need_slot] | earlier(need_plane, taken_plane)
+                        | ((need_plane == taken_plane) & (taken_done | (in_groups_done > v_group)));
+  assign velocity_ready = need_assigned & need_written;
+  assign frame_start = active & (!frame_active | frame_end) & velocity_ready & tags_settled;
+
+  // plane grant to the input stream, at most one plane ahead of the need
+  logic grant_room;
+  logic flush_now;
+  logic take_new_pass;
+  logic go_idle;
+
+  assign grant_room = active & !slot_busy[in_plane[3:0]] & !index_busy[in_index_slot]
+                      & !earlier(need_plane + 16'd1, in_plane);
+  assign flush_now = grant_room & !need_assigned & (planes_left == 16'd0)
+                     & !(start_pending & beat_waiting) & (live != 5'd0);
+  assign in_grant = grant_room & !flush_now & ((planes_left != 16'd0) | start_pending);
+  assign in_slot = in_plane[3:0];
+  assign in_index_base = wide_ring ? 8'(in_index_slot * 5'd25) : {in_index_slot, 4'd0};
+  assign take_new_pass = planes_left == 16'd0;
+  assign go_idle = active & used & (live == 5'd0) & (planes_left == 16'd0) & !in_take;
+
+  // output planes: final once stress has read plane z + 4 completely
+  logic       out_final;
+  logic       out_real;
+  logic [1:0] out_count;
+  logic [1:0][3:0] out_queue;
+
+  assign out_final = active & earlier(out_plane, in_plane) & !earlier(s_done_plane, out_plane + 16'd4);
+  assign out_real = slot_valid[out_plane[3:0]];
+  assign so_req = out_final & out_real & (out_count != 2'd2);
+  assign so_slot = out_plane[3:0];
+  assign so_last = slot_last[out_plane[3:0]];
+
+  // ring slot release
+  logic [3:0] release_slot;
+
+  assign release_slot = out_queue[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_count <= '0;
+    end else begin
+      if (so_take & !so_read_done) begin
+        out_count <= out_count + 2'd1;
+      end else if (so_read_done & !so_take) begin
+        out_count <= out_count - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (so_read_done) begin
+      out_queue[0] <= out_queue[1];
+    end
+    if (so_take) begin
+      if (so_read_done) begin
+        out_queue[out_count - 2'd1] <= so_slot;
+      end else begin
+        out_queue[out_count[0]] <= so_slot;
+      end
+    end
+  end
+
+  // index slot of a stress group is free after its index read
+  logic        index_release;
+  logic [3:0]  f_s_index_slot;
+  logic        f_s_final;
+  logic        f_s_valid;
+  logic [15:0] f_s_plane;
+
+  assign index_release = frame_active & (frame_cycle == material_cycle + 8'd2) & f_s_final & f_s_valid;
+
+  // sequencer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      wide_ring <= 1'b0;
+      in_plane <= '0;
+      in_index_slot <= '0;
+      in_pass <= '0;
+      planes_left <= '0;
+      starts_taken <= '0;
+      taken_plane <= 16'hFFFF;
+      taken_done <= 1'b1;
+      slot_valid <= '0;
+      slot_busy <= '0;
+      index_busy <= '0;
+      live <= '0;
+      used <= 1'b0;
+      v_plane <= '0;
+      v_group <= '0;
+      v_x <= '0;
+      v_y <= '0;
+      v_index_slot <= '0;
+      s_plane <= '0;
+      s_group <= '0;
+      s_x <= '0;
+      s_y <= '0;
+      s_index_slot <= '0;
+      s_hold <= '0;
+      s_done_plane <= '0;
+      out_plane <= '0;
+    end else if (!active) begin
+      if (start_pending) begin
+        active <= 1'b1;
+        used <= 1'b0;
+        wide_ring <= groups > 5'd16;
+        in_plane <= '0;
+        in_index_slot <= '0;
+        taken_plane <= 16'hFFFF;
+        taken_done <= 1'b1;
+        slot_valid <= '0;
+        slot_busy <= '0;
+        index_busy <= '0;
+        v_plane <= -16'd4;
+        v_group <= '0;
+        v_x <= '0;
+        v_y <= '0;
+        v_index_slot <= (groups > 5'd16) ? 4'd6 : 4'd12;
+        s_plane <= -16'd8;
+        s_group <= '0;
+        s_x <= '0;
+        s_y <= '0;
+        s_index_slot <= (groups > 5'd16) ? 4'd2 : 4'd8;
+        s_hold <= STRESS_LAG;
+        s_done_plane <= -16'd9;
+        out_plane <= '0;
+      end
+    end else begin
+      if (go_idle) begin
+        active <= 1'b0;
+      end
+
+      // plane assignment
+      if (in_take | flush_now) begin
+        in_plane <= in_plane + 16'd1;
+        in_index_slot <= (in_index_slot == index_slots_last) ? 4'd0 : in_index_slot + 4'd1;
+        slot_valid[in_plane[3:0]] <= in_take;
+        slot_busy[in_plane[3:0]] <= 1'b1;
+      end
+      if (in_take) begin
+        used <= 1'b1;
+        index_busy[in_index_slot] <= 1'b1;
+        taken_plane <= in_plane;
+        taken_done <= 1'b0;
+        slot_pass[in_plane[3:0]] <= take_new_pass ? in_pass + 4'd1 : in_pass;
+        slot_last[in_plane[3:0]] <= take_new_pass ? (nz == 16'd1) : (planes_left == 16'd1);
+        if (take_new_pass) begin
+          in_pass <= in_pass + 4'd1;
+          planes_left <= nz - 16'd1;
+          starts_taken <= starts_taken + 2'd1;
+        end else begin
+          planes_left <= planes_left - 16'd1;
+        end
+      end
+      // the done pulse of a plane can meet the take of the next
+      if (in_plane_done & !in_take) begin
+        taken_done <= 1'b1;
+      end
+
+      // live planes
+      if (in_take & !so_read_done) begin
+        live <= live + 5'd1;
+      end else if (so_read_done & !in_take) begin
+        live <= live - 5'd1;
+      end
+
+      // group counters advance at each frame start
+      if (frame_start) begin
+        if ((v_x == last_x) | (v_group == last_group)) begin
+          v_x <= '0;
+          v_y <= v_y + 5'd1;
+        end else begin
+          v_x <= v_x + 2'd1;
+        end
+        if (v_group == last_group) begin
+          v_group <= '0;
+          v_y <= '0;
+          v_plane <= v_plane + 16'd1;
+          v_index_slot <= (v_index_slot == index_slots_last) ? 4'd0 : v_index_slot + 4'd1;
+        end else begin
+          v_group <= v_group + 5'd1;
+        end
+        if (s_hold != 3'd0) begin
+          s_hold <= s_hold - 3'd1;
+        end else begin
+          if ((s_x == last_x) | (s_group == last_group)) begin
+            s_x <= '0;
+            s_y <= s_y + 5'd1;
+          end else begin
+            s_x <= s_x + 2'd1;
+          end
+          if (s_group == last_group) begin
+            s_group <= '0;
+            s_y <= '0;
+            s_plane <= s_plane + 16'd1;
+            s_index_slot <= (s_index_slot == index_slots_last) ? 4'd0 : s_index_slot + 4'd1;
+          end else begin
+            s_group <= s_group + 5'd1;
+          end
+        end
+      end
+      if (frame_end & f_s_final) begin
+        s_done_plane <= f_s_plane;
+      end
+
+      // output
+      if (so_take | (out_final & !out_real)) begin
+        out_plane <= out_plane + 16'd1;
+      end
+      if (out_final & !out_real) begin
+        slot_busy[out_plane[3:0]] <= 1'b0;
+      end
+      if (so_read_done) begin
+        slot_busy[release_slot] <= 1'b0;
+      end
+      if (index_release) begin
+        index_busy[f_s_index_slot] <= 1'b0;
+      end
+    end
+  end
+
+  // frame counter
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_active <= 1'b0;
+      frame_cycle <= '0;
+      frame_id <= '0;
+    end else if (frame_start) begin
+      frame_active <= 1'b1;
+      frame_cycle <= '0;
+      frame_id <= frame_id + 2'd1;
+    end else if (frame_end) begin
+      frame_active <= 1'b0;
+    end else if (frame_active) begin
+      frame_cycle <= frame_cycle + 8'd1;
+    end
+  end
+
+  // frame descriptors, taken at the frame start
+  logic [3:0]  v_slot;
+  logic [3:0]  s_slot;
+  logic [8:0]  v_depth;
+  logic [8:0]  s_depth;
+
+  assign v_slot = v_plane[3:0];
+  assign s_slot = s_plane[3:0];
+
+  always_comb begin
+    for (int o = 0; o < 9; o++) begin
+      v_depth[o] = slot_valid[v_slot] & slot_valid[4'(v_slot + 4'(o) - 4'd4)]
+                   & (slot_pass[4'(v_slot + 4'(o) - 4'd4)] == slot_pass[v_slot]);
+      s_depth[o] = (s_hold == 3'd0) & slot_valid[s_slot] & slot_valid[4'(s_slot + 4'(o) - 4'd4)]
+                   & (slot_pass[4'(s_slot + 4'(o) - 4'd4)] == slot_pass[s_slot]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tags_settled <= 1'b0;
+    end else begin
+      tags_settled <= !(in_take | flush_now | frame_start | !active);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    v_depth_q <= v_depth;
+    s_depth_q <= s_depth;
+  end
+
+  logic        f_v_valid;
+  logic [3:0]  f_v_slot;
+  logic [4:0]  f_v_group;
+  logic [1:0]  f_v_x;
+  logic [4:0]  f_v_y;
+  logic [8:0]  f_v_depth;
+  logic [7:0]  f_v_index;
+  logic [3:0]  f_s_slot;
+  logic [4:0]  f_s_group;
+  logic [1:0]  f_s_x;
+  logic [4:0]  f_s_y;
+  logic [8:0]  f_s_depth;
+  logic [7:0]  f_s_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f_v_valid <= 1'b0;
+      f_s_valid <= 1'b0;
+      f_s_final <= 1'b0;
+    end else if (frame_start) begin
+      f_v_valid <= slot_valid[v_slot];
+      f_s_valid <= (s_hold == 3'd0) & slot_valid[s_slot];
+      f_s_final <= (s_hold == 3'd0) & (s_group == last_group);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      f_v_slot <= v_slot;
+      f_v_group <= v_group;
+      f_v_x <= v_x;
+      f_v_y <= v_y;
+      f_v_depth <= v_depth_q;
+      f_v_index <= (wide_ring ? 8'(v_index_slot * 5'd25) : {v_index_slot, 4'd0}) + {3'd0, v_group};
+      f_s_slot <= s_slot;
+      f_s_group <= s_group;
+      f_s_x <= s_x;
+      f_s_y <= s_y;
+      f_s_depth <= s_depth_q;
+      f_s_index <= (wide_ring ? 8'(s_index_slot * 5'd25) : {s_index_slot, 4'd0}) + {3'd0, s_group};
+      f_s_index_slot <= s_index_slot;
+      f_s_plane <= s_plane;
+    end
+  end
+
+  // descriptor ring for the lanes and the update unit, by frame number
+  logic [1:0] next_frame;
+
+  assign next_frame = frame_id + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      velocity_valid <= '0;
+      stress_valid <= '0;
+    end else if (frame_start) begin
+      velocity_valid[next_frame] <= slot_valid[v_slot];
+      stress_valid[next_frame] <= (s_hold == 3'd0) & slot_valid[s_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      velocity_slot[next_frame] <= v_slot;
+      velocity_group[next_frame] <= v_group;
+      stress_slot[next_frame] <= s_slot;
+      stress_group[next_frame] <= s_group;
+    end
+  end
+
+  // material sequence of the frame
+  assign material_start = frame_active & (frame_cycle == material_cycle);
+  assign velocity_index_address = f_v_index;
+  assign stress_index_address = f_s_index;
+
+  // read commands of the table
+  logic       v_op_valid;
+  logic       v_op_old;
+  logic [4:0] v_op_code;
+  logic [2:0] v_op_word;
+  logic       s_op_valid;
+  logic       s_op_old;
+  logic [4:0] s_op_code;
+  logic [2:0] s_op_word;
+
+  assign {v_op_valid, v_op_old, v_op_code, v_op_word} = velocity_op;
+  assign {s_op_valid, s_op_old, s_op_code, s_op_word} = stress_op;
+
+  // port command: field, row and column offset of one single-macro read
+  logic [3:0] v_field;
+  logic [1:0] v_axis;
+  logic       v_forward;
+  logic [3:0] s_field;
+  logic [1:0] s_axis;
+  logic       s_forward;
+  logic       z_stress;
+  logic [3:0] z_field;
+  logic       z_forward;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] unused_v_unit;
+  logic       unused_v_set;
+  logic [1:0] unused_v_slot;
+  logic [3:0] unused_v_result;
+  logic       unused_v_last;
+  logic       unused_s_stress;
+  logic [1:0] unused_s_unit;
+  logic       unused_s_set;
+  logic [1:0] unused_s_slot;
+  logic [3:0] unused_s_result;
+  logic       unused_s_last;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  derivative_type u_velocity_type (
+    .kind    (v_op_code),
+    .stress  (z_stress),
+    .field   (v_field),
+    .axis    (v_axis),
+    .forward (v_forward),
+    .unit    (unused_v_unit),
+    .set     (unused_v_set),
+    .slot    (unused_v_slot),
+    .result  (unused_v_result),
+    .last    (unused_v_last)
+  );
+
+  derivative_type u_stress_type (
+    .kind    (s_op_code),
+    .stress  (unused_s_stress),
+    .field   (s_field),
+    .axis    (s_axis),
+    .forward (s_forward),
+    .unit    (unused_s_unit),
+    .set     (unused_s_set),
+    .slot    (unused_s_slot),
+    .result  (unused_s_result),
+    .last    (unused_s_last)
+  );
+
+  assign z_field = v_field;
+  assign z_forward = v_forward;
+
+  function automatic logic [8:0] port_read(
+    input logic       old,
+    input logic [3:0] code,
+    input logic [3:0] field,
+    input logic [1:0] axis,
+    input logic       forward,
+    input logic [2:0] word,
+    input logic       plane_valid,
+    input logic [4:0] group,
+    input logic [1:0] x,
+    input logic [4:0] y,
+    input logic [1:0] xs,
+    input logic [4:0] ys,
+    input logic [1:0] rows
+  );
+    logic [7:0] address;
+    logic       zero;
+    logic signed [5:0] dy;
+    logic signed [6:0] row;
+    logic signed [3:0] dx;
+    logic signed [3:0] column;
+    if (old) begin
+      address = {4'd0, code} * 8'd25 + {3'd0, group};
+      zero = !plane_valid;
+    end else if (axis == 2'd0) begin
+      dx = 4'(word) - 4'sd1;
+      column = $signed({2'b00, x}) + dx;
+      address = {4'd0, field} * 8'd25 + 8'({3'd0, group} + 8'(dx));
+      zero = !plane_valid | (column < 4'sd0) | (column > $signed({2'b00, xs}));
+    end else begin
+      dy = 6'(word) - 6'sd4 + 6'(forward);
+      row = $signed({2'b00, y}) + 7'(dy);
+      address = {4'd0, field} * 8'd25 + 8'({3'd0, group} + 8'(dy) * 8'(rows));
+      zero = !plane_valid | (row < 7'sd0) | (row >= $signed({2'b00, ys}));
+    end
+    return {zero, address};
+  endfunction
+
+  logic [8:0] v_read;
+  logic [8:0] s_read;
+
+  assign v_read = port_read(v_op_old, v_op_code[3:0], v_field, v_axis, v_forward, v_op_word, f_v_valid,
+                            f_v_group, f_v_x, f_v_y, last_x, ny, row_groups);
+  assign s_read = port_read(s_op_old, s_op_code[3:0], s_field, s_axis, s_forward, s_op_word, f_s_valid,
+                            f_s_group, f_s_x, f_s_y, last_x, ny, row_groups);
+
+  // depth read: one word per bank, from the planes z - 4 .. z + 4 of the group's own plane
+  logic [3:0] z_center;
+  logic [3:0] z_first;
+  logic [8:0] z_depth;
+  logic [7:0] z_address;
+  logic [7:0] z_macro;
+  logic [7:0] z_zero;
+
+  assign z_center = z_stress ? f_s_slot : f_v_slot;
+  assign z_first = z_center - 4'd4 + {3'd0, z_forward};
+  assign z_depth = z_stress ? f_s_depth : f_v_depth;
+  assign z_address = {4'd0, z_field} * 8'd25 + {3'd0, z_stress ? f_s_group : f_v_group};
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] position;
+      logic [3:0] slot;
+      position = 3'(b) - z_first[2:0];
+      slot = z_first + {1'b0, position};
+      z_macro[b] = slot[3];
+      z_zero[b] = !z_depth[{1'b0, position} + {3'd0, z_forward}];
+    end
+  end
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // command stage
+  logic       vc_valid;
+  logic       vc_zero;
+  logic [3:0] vc_slot;
+  logic [7:0] vc_address;
+  logic       vc_old;
+  logic       vc_buffer;
+  logic [2:0] vc_word;
+  logic       sc_valid;
+  logic       sc_zero;
+  logic [3:0] sc_slot;
+  logic [7:0] sc_address;
+  logic       sc_old;
+  logic       sc_buffer;
+  logic [2:0] sc_word;
+  logic [3:0] sc_field;
+  logic       zc_valid;
+  logic [7:0] zc_address;
+  logic [7:0] zc_macro;
+  logic [7:0] zc_zero;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vc_valid <= 1'b0;
+      sc_valid <= 1'b0;
+      zc_valid <= 1'b0;
+    end else begin
+      vc_valid <= frame_active & v_op_valid & !depth_op;
+      sc_valid <= frame_active & s_op_valid & !depth_op;
+      zc_valid <= frame_active & depth_op;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vc_zero <= v_read[8];
+    vc_address <= v_read[7:0];
+    vc_slot <= f_v_slot;
+    vc_old <= v_op_old;
+    vc_buffer <= v_axis[0];
+    vc_word <= v_op_word;
+    sc_zero <= s_read[8];
+    sc_address <= s_read[7:0];
+    sc_slot <= f_s_slot;
+    sc_old <= s_op_old;
+    sc_buffer <= s_axis[0];
+    sc_word <= s_op_word;
+    sc_field <= s_op_code[3:0];
+    zc_address <= z_address;
+    zc_macro <= z_macro;
+    zc_zero <= z_zero;
+  end
+
+  // macro use by the core reads of this cycle
+  logic [7:0]      core_bank;
+  logic [7:0]      core_macro;
+  logic [7:0]      core_zero;
+  logic [7:0][7:0] core_address;
+  logic [7:0][1:0] core_access;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      core_bank[b] = 1'b0;
+      core_macro[b] = 1'b0;
+      core_zero[b] = 1'b0;
+      core_address[b] = zc_address;
+      if (zc_valid) begin
+        core_bank[b] = 1'b1;
+        core_macro[b] = zc_macro[b];
+        core_zero[b] = zc_zero[b];
+      end
+      if (vc_valid & (vc_slot[2:0] == 3'(b))) begin
+        core_bank[b] = 1'b1;
+        core_macro[b] = vc_slot[3];
+        core_zero[b] = vc_zero;
+        core_address[b] = vc_address;
+      end
+      if (sc_valid & (sc_slot[2:0] == 3'(b))) begin
+        core_bank[b] = 1'b1;
+        core_macro[b] = sc_slot[3];
+        core_zero[b] = sc_zero;
+        core_address[b] = sc_address;
+      end
+      core_access[b][0] = core_bank[b] & !core_zero[b] & !core_macro[b];
+      core_access[b][1] = core_bank[b] & !core_zero[b] & core_macro[b];
+    end
+  end
+
+  // grants: write-back before stream writes, stream reads take what is left
+  logic sw_bank_taken;
+
+  assign wb_gnt = wb_req & !core_access[wb_slot[2:0]][wb_slot[3]];
+  assign sw_bank_taken = wb_gnt & (wb_slot[2:0] == sw_slot[2:0]);
+  assign sw_gnt = sw_req & !core_access[sw_slot[2:0]][sw_slot[3]] & !sw_bank_taken;
+  assign sr_gnt = sr_req & !core_bank[sr_slot[2:0]] & !(wb_gnt & (wb_slot == sr_slot))
+                  & !(sw_gnt & (sw_slot == sr_slot));
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_write_stream[b] = sw_gnt & (sw_slot[2:0] == 3'(b));
+      bank_read_macro[b] = core_bank[b] ? core_macro[b] : sr_slot[3];
+      bank_read_zero[b] = core_bank[b] & core_zero[b];
+      for (int m = 0; m < 2; m++) begin
+        logic [3:0] slot;
+        logic       write_back;
+        logic       stream_write;
+        logic       stream_read;
+        slot = {1'(m), 3'(b)};
+        write_back = wb_gnt & (wb_slot == slot);
+        stream_write = sw_gnt & (sw_slot == slot);
+        stream_read = sr_gnt & (sr_slot == slot);
+        bank_ce[b][m] = core_access[b][m] | write_back | stream_write | stream_read;
+        bank_we[b][m] = write_back | stream_write;
+        if (core_access[b][m]) begin
+          bank_address[b][m] = core_address[b];
+        end else if (write_back) begin
+          bank_address[b][m] = wb_address;
+        end else if (stream_write) begin
+          bank_address[b][m] = sw_addr;
+        end else begin
+          bank_address[b][m] = sr_addr;
+        end
+      end
+    end
+  end
+
+  // stream read data returns from the capture register three edges after the grant
+  logic [2:0]      sr_valid_pipe;
+  logic [2:0][2:0] sr_bank_pipe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sr_valid_pipe <= '0;
+    end else begin
+      sr_valid_pipe <= {sr_valid_pipe[1:0], sr_gnt};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sr_bank_pipe <= {sr_bank_pipe[1:0], sr_slot[2:0]};
+  end
+
+  assign sr_rvalid = sr_valid_pipe[2];
+  assign sr_bank = sr_bank_pipe[2];
+
+  // load destinations follow the read to the capture register
+  logic [2:0]      v_dest_load;
+  logic [2:0]      v_dest_old;
+  logic [2:0]      v_dest_buffer;
+  logic [2:0][2:0] v_dest_word;
+  logic [2:0][2:0] v_dest_bank;
+  logic [2:0]      s_dest_load;
+  logic [2:0]      s_dest_old;
+  logic [2:0]      s_dest_buffer;
+  logic [2:0][2:0] s_dest_word;
+  logic [2:0][2:0] s_dest_bank;
+  logic [2:0][3:0] s_dest_field;
+  logic [2:0]      z_dest_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      v_dest_load <= '0;
+      v_dest_old <= '0;
+      s_dest_load <= '0;
+      s_dest_old <= '0;
+      z_dest_load <= '0;
+    end else begin
+      v_dest_load <= {v_dest_load[1:0], vc_valid & !vc_old};
+      v_dest_old <= {v_dest_old[1:0], vc_valid & vc_old};
+      s_dest_load <= {s_dest_load[1:0], sc_valid & !sc_old};
+      s_dest_old <= {s_dest_old[1:0], sc_valid & sc_old};
+      z_dest_load <= {z_dest_load[1:0], zc_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    v_dest_buffer <= {v_dest_buffer[1:0], vc_buffer};
+    v_dest_word <= {v_dest_word[1:0], vc_word};
+    v_dest_bank <= {v_dest_bank[1:0], vc_slot[2:0]};
+    s_dest_buffer <= {s_dest_buffer[1:0], sc_buffer};
+    s_dest_word <= {s_dest_word[1:0], sc_word};
+    s_dest_bank <= {s_dest_bank[1:0], sc_slot[2:0]};
+    s_dest_field <= {s_dest_field[1:0], sc_field};
+  end
+
+  assign velocity_load = v_dest_load[2];
+  assign velocity_buffer = v_dest_buffer[2];
+  assign velocity_word = v_dest_word[2];
+  assign velocity_bank = v_dest_bank[2];
+  assign velocity_old_load = v_dest_old[2];
+  assign stress_load = s_dest_load[2];
+  assign stress_buffer = s_dest_buffer[2];
+  assign stress_word = s_dest_word[2];
+  assign stress_bank = s_dest_bank[2];
+  assign stress_old_load = s_dest_old[2];
+  assign stress_old_field = s_dest_field[2];
+  assign depth_load = z_dest_load[2];
+
+  // consumption: LANES cells per cycle in type order; the counter runs a cycle
+  // ahead, so that the decoded selects reach the tap selection from registers
+  logic       consume_active;
+  logic [7:0] consume_cycle;
+  logic [7:0] consume_base;
+  logic [1:0] consume_frame;
+  logic       consume_start;
+
+  assign consume_start = frame_active & (frame_cycle == consume_delay - 8'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      consume_active <= 1'b0;
+      consume_cycle <= '0;
+      consume_base <= '0;
+    end else if (consume_start) begin
+      consume_active <= 1'b1;
+      consume_cycle <= '0;
+      consume_base <= '0;
+    end else if (consume_active) begin
+      consume_cycle <= consume_cycle + 8'd1;
+      consume_base <= consume_base + 8'(LANES);
+      consume_active <= consume_cycle != 8'(CONSUME_CYCLES - 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (consume_start) begin
+      consume_frame <= frame_id;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [7:0] position;
+    logic       stress;
+    logic [1:0] axis;
+    logic       forward;
+    logic [2:0] bank;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0] unused_field;
+    logic [1:0] unused_unit;
+    logic       unused_set;
+    logic [1:0] unused_slot;
+    logic [3:0] unused_result;
+    logic       unused_last;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign position = consume_base + 8'(lane);
+
+    derivative_type u_type (
+      .kind    (position[7:3]),
+      .stress  (stress),
+      .field   (unused_field),
+      .axis    (axis),
+      .forward (forward),
+      .unit    (unused_unit),
+      .set     (unused_set),
+      .slot    (unused_slot),
+      .result  (unused_result),
+      .last    (unused_last)
+    );
+
+    assign bank = stress ? stress_slot[consume_frame][2:0] : velocity_slot[consume_frame][2:0];
+
+    // Each tap and word has its own copy of the selects, to keep their fanout low.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_valid[lane] <= 1'b0;
+      end else begin
+        lane_valid[lane] <= consume_active;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      lane_axis[lane] <= axis;
+      lane_tag[lane] <= {consume_frame, position[7:3], position[2:0]};
+      for (int copy = 0; copy < 8; copy++) begin
+        lane_cell[lane][copy] <= position[2:0];
+        lane_offset[lane][copy] <= {1'b0, position[2:0]} + {3'd0, forward};
+        lane_rotate[lane][copy] <= bank + 3'd4 + {2'd0, forward};
+        lane_kind[lane][copy] <= {axis == 2'd2, axis == 2'd1, axis == 2'd0};
+        lane_stress[lane][copy] <= stress;
+      end
+    end
+  end
+
+  // one access per macro and cycle
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int b = 0; b < 8; b++) begin
+        for (int m = 0; m < 2; m++) begin
+          assert (!(core_access[b][m] && ((wb_gnt && wb_slot == {1'(m), 3'(b)})
+                  || (sw_gnt && sw_slot == {1'(m), 3'(b)}) || (sr_gnt && sr_slot == {1'(m), 3'(b)}))))
+            else $error("tile_ctrl: two accesses to window macro %0d in one cycle", 8 * m + b);
+        end
+      end
+    end
+  end
+
+  // a stream write goes only to the plane being taken in, whose slot holds no older plane
+  always_ff @(posedge clk) begin
+    assert (rst !== 1'b0 || !(sw_gnt && (sw_slot != taken_plane[3:0] || !slot_busy[sw_slot] || !slot_valid[sw_slot])))
+      else $error("tile_ctrl: stream write to slot %0d that is not the input plane", sw_slot);
+    assert (rst !== 1'b0 || !(active && in_take && slot_busy[in_plane[3:0]]))
+      else $error("tile_ctrl: plane granted into slot %0d before its last read", in_plane[3:0]);
+    assert (rst !== 1'b0 || !(active && in_take && index_busy[in_index_slot]))
+      else $error("tile_ctrl: index slot %0d granted before its last read", in_index_slot);
+  end
+
+  // stress reads plane z + 4 of a group only after velocity wrote it back:
+  // velocity groups written per slot, in group order
+  logic [15:0][4:0] velocity_written;
+  logic [4:0]       depth_read_group;
+  logic [3:0]       depth_read_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      velocity_written <= '0;
+    end else begin
+      if (wb_gnt && wb_velocity_last) begin
+        velocity_written[wb_slot] <= velocity_written[wb_slot] + 5'd1;
+      end
+      if (in_take) begin
+        velocity_written[in_slot] <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    depth_read_slot <= f_s_slot + 4'd4;
+    depth_read_group <= f_s_group;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int b = 0; b < 8; b++) begin
+        assert (!(zc_valid && b == 32'(depth_read_slot[2:0]) && zc_macro[b] == depth_read_slot[3] && !zc_zero[b]
+                  && zc_address < 8'd75 && velocity_written[depth_read_slot] <= depth_read_group))
+          else $error("tile_ctrl: stress read velocity of slot %0d group %0d before its write-back",
+                      depth_read_slot, depth_read_group);
+      end
+    end
+  end
+
+  // no word of the input plane is read before it is written: a record of the
+  // stream writes into the slot taken last, kept apart from the sequencer's own state
+  logic [255:0] input_written;
+  logic [3:0]   input_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_written <= '0;
+      input_slot <= '0;
+    end else if (in_take) begin
+      input_written <= '0;
+      input_slot <= in_slot;
+    end else if (sw_gnt) begin
+      input_written[sw_addr] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int b = 0; b < 8; b++) begin
+        for (int m = 0; m < 2; m++) begin
+          assert (!(core_access[b][m] && {1'(m), 3'(b)} == input_slot && !input_written[core_address[b]]))
+            else $error("tile_ctrl: read of input word %0d in slot %0d before it is written", core_address[b], input_slot);
+        end
+      end
+    end
+  end
+
+endmodule
