@@ -4,6 +4,7 @@ foreach sink [all_registers -clock [get_clocks clk] -clock_pins] {
   set cell [get_cells -of_objects $driver]
   if {[string match BUF* [get_property $cell ref_name]]} {
     replace_cell $cell HB4xp67_ASAP7_75t_R
+    puts "slowed leaf buffer [get_full_name $cell]"
     break
   }
 }

@@ -1,0 +1,96 @@
+# project checks of the targets that sign-off does not measure
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_DIR ?= build/checks
+CHECKS_THREADS ?= 2
+LAYOUT_DEF ?= build/ewt_tile/results/6_final.def
+LAYOUT_SPEF ?= build/ewt_tile/results/6_final.spef
+LAYOUT_SDC ?= constraints/ewt_tile.sdc
+SLVT_INPUT ?= build/ewt_tile/results/6_final.v
+TIMING_CORNERS ?= SS FF
+TIMING_MODES ?= func shift
+
+# limits of the specification
+SLVT_LIMIT_PCT := 28
+SKEW_LIMIT_PS := 60
+
+CHECK_TOOL = openroad -no_splash -threads $(CHECKS_THREADS) -exit
+CHECK_LAYOUT = TIMING_DEF=$(LAYOUT_DEF) TIMING_SPEF=$(LAYOUT_SPEF) TIMING_SDC=$(LAYOUT_SDC)
+
+# run one check script into a log and keep its verdict lines; $(1) log, $(2) environment, $(3) script
+define check_run
+mkdir -p $(CHECKS_DIR); \
+env FLOW_HOME=$(FLOW_HOME) $(2) $(CHECK_TOOL) $(3) > $(CHECKS_DIR)/$(1).log 2>&1; \
+status=$$?; \
+grep -E '^(PASS|FAIL|N/A) |^  ' $(CHECKS_DIR)/$(1).log | head -40; \
+if [ $$status -ne 0 ] || ! grep -qE '^(PASS|N/A) ' $(CHECKS_DIR)/$(1).log; then \
+  grep -E '^Error|ERROR' $(CHECKS_DIR)/$(1).log | head -5; echo "$(1): FAIL (exit $$status), see $(CHECKS_DIR)/$(1).log"; exit 1; \
+fi
+endef
+
+# The same check on a bad input must fail and its log must show the injected
+# fault ($(4), a pattern), since the design itself may already fail the check.
+define check_must_fail
+if ( $(call check_run,$(1),$(2),$(3)) ); then \
+  echo "$(1): the check passed a bad input"; exit 1; \
+fi; \
+if grep -qE '$(4)' $(CHECKS_DIR)/$(1).log && ! grep -q '^Error' $(CHECKS_DIR)/$(1).log; then \
+  echo "$(1): failed on the bad input as it must"; \
+else \
+  echo "$(1): the check did not show the fault of the bad input"; exit 1; \
+fi
+endef
+
+.PHONY: check-own check-own-fail check-slvt check-slvt-fail check-skew check-skew-fail
+.PHONY: check-clock-slew check-clock-slew-fail check-timing-groups check-timing-groups-fail
+# one check at a time, each keeps to its own thread count
+.NOTPARALLEL: check-own check-own-fail
+check-own: check-reset-x check-slvt check-skew check-clock-slew check-timing-groups
+check-own-fail: check-reset-x-fail check-slvt-fail check-skew-fail check-clock-slew-fail check-timing-groups-fail
+
+# SLVT share of the logic cells
+check-slvt: $(SLVT_INPUT)
+	@$(call check_run,slvt,SLVT_INPUT=$(SLVT_INPUT) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT),checks/slvt.tcl)
+
+check-slvt-fail: tests/cases/slvt_over.v
+	@$(call check_must_fail,slvt_bad,SLVT_INPUT=tests/cases/slvt_over.v SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT),checks/slvt.tcl,^FAIL slvt_share: 2 of 4)
+
+# clock skew over every register and SRAM of the core clock
+check-skew: $(LAYOUT_DEF) $(LAYOUT_SPEF)
+	@failed=0; for corner in $(TIMING_CORNERS); do \
+	  ( $(call check_run,skew_$$corner,$(CHECK_LAYOUT) TIMING_CORNER=$$corner SDC_MODE=func SKEW_CLOCK=clk \
+	    SKEW_LIMIT_PS=$(SKEW_LIMIT_PS),checks/clock_skew.tcl) ) || failed=1; \
+	done; exit $$failed
+
+check-skew-fail: $(LAYOUT_DEF) $(LAYOUT_SPEF) tests/cases/clock_skew_slow_leaf.sdc
+	@$(call check_must_fail,skew_bad,$(CHECK_LAYOUT) TIMING_EXTRA_SDC=tests/cases/clock_skew_slow_leaf.sdc \
+	  TIMING_CORNER=SS SDC_MODE=func SKEW_CLOCK=clk SKEW_LIMIT_PS=$(SKEW_LIMIT_PS),checks/clock_skew.tcl,^FAIL clock_skew: clk at SS); \
+	slowed=$$(sed -n 's/^slowed leaf buffer //p' $(CHECKS_DIR)/skew_bad.log); \
+	if [ -z "$$slowed" ] || ! grep -qF "driven by $$slowed" $(CHECKS_DIR)/skew_bad.log; then \
+	  echo "skew_bad: the latest sink is not behind the slowed buffer"; exit 1; \
+	fi
+
+# slew at every pin of the clock trees, where the SDC limits it
+check-clock-slew: $(LAYOUT_DEF) $(LAYOUT_SPEF)
+	@failed=0; for corner in $(TIMING_CORNERS); do for mode in $(TIMING_MODES); do \
+	  ( $(call check_run,clock_slew_$${corner}_$$mode,$(CHECK_LAYOUT) TIMING_CORNER=$$corner \
+	    SDC_MODE=$$mode,checks/clock_slew.tcl) ) || failed=1; \
+	done; done; exit $$failed
+
+check-clock-slew-fail: $(LAYOUT_DEF) $(LAYOUT_SPEF) tests/cases/clock_slew_tight.sdc
+	@$(call check_must_fail,clock_slew_bad,$(CHECK_LAYOUT) TIMING_EXTRA_SDC=tests/cases/clock_slew_tight.sdc \
+	  TIMING_CORNER=SS SDC_MODE=func,checks/clock_slew.tcl,^FAIL clock_slew: clk rise at SS)
+
+# worst slack of the freeze and broadcast paths
+check-timing-groups: $(LAYOUT_DEF) $(LAYOUT_SPEF)
+	@failed=0; for corner in $(TIMING_CORNERS); do \
+	  ( $(call check_run,timing_groups_$$corner,$(CHECK_LAYOUT) TIMING_CORNER=$$corner \
+	    SDC_MODE=func,checks/timing_groups.tcl) ) || failed=1; \
+	done; \
+	printf '%-10s %-6s %10s %10s\n' group corner "setup ps" "hold ps"; \
+	for corner in $(TIMING_CORNERS); do \
+	  grep -E '^(freeze|broadcast) +[A-Z]+ +-?[0-9]' $(CHECKS_DIR)/timing_groups_$$corner.log; \
+	done; exit $$failed
+
+check-timing-groups-fail: $(LAYOUT_DEF) $(LAYOUT_SPEF) tests/cases/timing_groups_tight.sdc
+	@$(call check_must_fail,timing_groups_bad,$(CHECK_LAYOUT) TIMING_EXTRA_SDC=tests/cases/timing_groups_tight.sdc \
+	  TIMING_CORNER=SS SDC_MODE=func,checks/timing_groups.tcl,^freeze +port flop to replicas +setup +-[0-9])
