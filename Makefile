@@ -1,0 +1,132 @@
+DESIGN_NAME := ewt_tile
+MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x256
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+BUILD_DIR := build/$(DESIGN_NAME)
+SYNTH_DIR := $(BUILD_DIR)/synth
+RESULTS_DIR := $(BUILD_DIR)/results
+REPORTS_DIR := $(BUILD_DIR)/reports
+LOG_DIR := $(BUILD_DIR)/logs
+STAMP_DIR := $(BUILD_DIR)/stamps
+VIEWS_DIR := $(BUILD_DIR)/views
+
+include tools/tools.mk
+
+# sources and constraints as the design description lists them
+design_field = $(shell $(PYTHON_EXE) -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
+RTL_FILES ?= $(call design_field,d['files'])
+SDC_FILE ?= $(call design_field,d['flow']['sdc'][:1])
+SYNTH_PARAMETERS ?=
+SYNTH_LEAK_PRICE ?= 0.04
+KEEP_MODULES ?= align_net deriv_lane update_unit stream_in stream_out tile_ctrl window_bank reg_port
+
+# scan flops are swapped after the floorplan and stitched by location after the first global placement
+POST_FLOORPLAN_TCL ?= scan/swap.tcl
+POST_GLOBAL_PLACE_TCL ?= scan/stitch.tcl
+SCAN_FILES := $(POST_FLOORPLAN_TCL) $(POST_GLOBAL_PLACE_TCL) $(wildcard scan/first_stages.tcl)
+
+FINAL_FROM := 5_eco
+FLOW_COMMON := flow/setup.tcl tools/layout_hooks.tcl
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn place cts route eco final gds views early-def picture clean FORCE
+
+all: views
+
+# A stage runs again when the content of its inputs changes. Each stamp holds a hash of those inputs and
+# is rewritten only when the hash differs, so make sees a newer date exactly then.
+define stamp
+	@mkdir -p $(STAMP_DIR) $(LOG_DIR)
+	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# settings of a stage are those of its own section of the settings file and of the sections above it
+SECTIONS := kit|floorplan|pins|power grid|placement|clock tree|routing|views
+settings_through = awk '/^\# $(1)$$/ {found = 1; print; next} found && /^\# ($(SECTIONS))$$/ {exit} {print}' flow/settings.tcl | sha256sum
+
+$(STAMP_DIR)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(SYNTH_PARAMETERS) $(SYNTH_LEAK_PRICE) $(KEEP_MODULES) $(RTL_FILES))
+$(SYNTH_DIR)/synth.v: $(STAMP_DIR)/synth
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	$(synthesize)
+
+$(STAMP_DIR)/floorplan: $(SYNTH_DIR)/synth.v FORCE
+	$(call stamp,$(SYNTH_DIR)/synth.v $(SDC_FILE) $(FLOW_COMMON) flow/floorplan.tcl $(POST_FLOORPLAN_TCL),$(shell $(call settings_through,pins)))
+$(STAMP_DIR)/pdn: $(RESULTS_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(RESULTS_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl,$(shell $(call settings_through,power grid)))
+$(STAMP_DIR)/place: $(RESULTS_DIR)/2_pdn.odb FORCE
+	$(call stamp,$(RESULTS_DIR)/2_pdn.odb $(FLOW_COMMON) flow/place.tcl $(POST_GLOBAL_PLACE_TCL) $(wildcard scan/first_stages.tcl),$(shell $(call settings_through,placement)))
+$(STAMP_DIR)/cts: $(RESULTS_DIR)/3_place.odb FORCE
+	$(call stamp,$(RESULTS_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl,$(shell $(call settings_through,clock tree)))
+$(STAMP_DIR)/route: $(RESULTS_DIR)/4_cts.odb FORCE
+	$(call stamp,$(RESULTS_DIR)/4_cts.odb $(FLOW_COMMON) flow/route.tcl,$(shell $(call settings_through,routing)))
+$(STAMP_DIR)/eco: $(RESULTS_DIR)/5_route.odb FORCE
+	$(call stamp,$(RESULTS_DIR)/5_route.odb $(FLOW_COMMON) flow/eco.tcl,$(shell $(call settings_through,routing)))
+$(STAMP_DIR)/final: $(RESULTS_DIR)/$(FINAL_FROM).odb FORCE
+	$(call stamp,$(RESULTS_DIR)/$(FINAL_FROM).odb $(FLOW_COMMON) flow/final.tcl,$(shell $(call settings_through,views)))
+
+$(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
+	$(call layout,flow/floorplan.tcl,2_floorplan)
+$(RESULTS_DIR)/2_pdn.odb: $(STAMP_DIR)/pdn
+	$(call layout,flow/pdn.tcl,2_pdn)
+$(RESULTS_DIR)/3_place.odb: $(STAMP_DIR)/place
+	$(call layout,flow/place.tcl,3_place)
+$(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts
+	$(call layout,flow/cts.tcl,4_cts)
+$(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/route
+	$(call layout,flow/route.tcl,5_route)
+$(RESULTS_DIR)/5_eco.odb: $(STAMP_DIR)/eco
+	$(call layout,flow/eco.tcl,5_eco)
+$(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/final
+	$(call layout,flow/final.tcl,6_final)
+
+# GDS: the routed DEF with the cell libraries' layouts; fakeram macros have no layout in the kit
+GDS_LEF_FILES = $(KIT_LEF)/asap7_tech_1x_201209.lef $(SYNTH_CELL_LEFS)
+GDS_CELL_FILES = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/merge_gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) GDS_LEF_FILES="$(GDS_LEF_FILES)" GDS_CELL_FILES="$(GDS_CELL_FILES)" \
+	GDS_ALLOW_EMPTY="fakeram*" $(PYTHON_EXE) flow/merge_gds.py $(RESULTS_DIR)/6_final.def $@ > $(LOG_DIR)/6_gds.log 2>&1 \
+	|| { tail $(LOG_DIR)/6_gds.log; exit 1; }
+
+# hand-off views; each timing model in a session of its own, from constraints without the driving cells
+VIEW_SDC := $(VIEWS_DIR)/view.sdc
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $(RESULTS_DIR)/6_final.sdc > $(VIEW_SDC)
+	$(call layout,flow/views.tcl,6_views)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/6_final.odb flow/views.tcl $(VIEWS_DIR)/$(DESIGN_NAME).lef
+	$(MAKE) --no-print-directory VIEW_CORNER=$* view-model
+view-model:
+	$(call layout,flow/views.tcl,6_views_$(VIEW_CORNER))
+$(VIEWS_DIR)/%: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS_DIR)/6_final$(suffix $@) $@
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef _slow.lib _fast.lib .v .spef .sdc .gds)
+
+synth: $(SYNTH_DIR)/synth.v
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+pdn: $(RESULTS_DIR)/2_pdn.odb
+place: $(RESULTS_DIR)/3_place.odb
+cts: $(RESULTS_DIR)/4_cts.odb
+route: $(RESULTS_DIR)/5_route.odb
+eco: $(RESULTS_DIR)/5_eco.odb
+final: $(RESULTS_DIR)/6_final.gds
+gds: $(RESULTS_DIR)/6_final.gds
+views: $(VIEW_FILES)
+early-def: $(RESULTS_DIR)/3_place.odb
+
+# layout picture for the README, drawn by OpenROAD's viewer from the final DEF
+picture: $(RESULTS_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS_DIR)/6_final.def \
+	PICTURE_FILE=$(abspath runs/layout.png) PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_WIDTH=1200 PICTURE_POWER=false \
+	openroad -no_init -exit -gui flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail $(LOG_DIR)/picture.log; exit 1; }
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+include checks/checks.mk
+include tools/scan_sim.mk
+include tools/equivalence.mk

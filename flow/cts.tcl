@@ -1,0 +1,28 @@
+source flow/setup.tcl
+load_stage 3_place
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the platform's clock wire estimate is an average of all layers, the tree runs on M5 and up
+set_wire_rc -clock -layer $clock_wire_layer
+
+# small leaf clusters keep the slew at the register pins inside the kit's limit at the slow corner
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -max_sink_slew $clock_sink_slew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+read_constraints 1
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+report_clock_figures 4_cts
+
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+repair_design
+join_fences
+detailed_placement
+check_placement -verbose
+
+report_stage 4_cts
+save_stage 4_cts

@@ -1,0 +1,32 @@
+source flow/setup.tcl
+load_stage 4_cts
+read_constraints 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+
+global_route -congestion_report_file $reports/5_route_congestion.rpt
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+join_fences
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_final.rpt
+report_stage 5_global_route
+
+# fillers before detailed routing, so that decaps see no wires
+filler_placement $filler_cells
+global_connect
+detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
+check_placement -verbose
+check_routed_nets
+check_macros
+
+report_stage 5_route
+save_stage 5_route

@@ -1,0 +1,78 @@
+# kit
+set site asap7sc7p5t
+set cell_lefs {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a}
+set cell_libraries {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz}
+set threshold_flavors {RVT LVT SLVT}
+set corners {slow SS fast FF}
+set window_master fakeram_256x128
+set index_master fakeram_256x64
+set table_master fakeram7_64x256
+set macro_masters [list $window_master $index_master $table_master]
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DHL* DLL* ICGx*DC*}
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set filler_cells {}
+foreach flavor {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend filler_cells ${cell}_ASAP7_75t_$flavor }
+}
+set physical_only_cells [concat $filler_cells $tap_master]
+
+# floorplan
+set die_side 289.44
+set target_utilization 0.62
+set core_margin 2.16
+set macro_halo 1.08
+set macro_spacing 0.1
+set channel_width 12.0
+set window_pattern {\[([0-7])\].*\[([01])\]}
+set south_banks {0 1 2 3 4}
+set north_banks {5 6 7}
+set tap_distance 25
+
+# pins
+set pin_layer_across_vertical_edge M4
+set pin_layer_across_horizontal_edge M5
+set pin_length 0.24
+
+# the router takes the notch for an obstruction, so pins on its edges stand back by more than the end-of-line spacing
+set pin_setback 0.1
+
+# power grid
+set rail_width 0.018
+set strap_m5 {0.12 0.072 5.4 0.300}
+set strap_m6 {0.288 0.096 5.4 0.513}
+set mesh_width 1.6
+set mesh_pitch 21.6
+set cut_pitch_m6_m8 0.078
+set cut_pitch_m8_m9 0.114
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.55
+set hub_units {u_align. g_lane}
+set mouth_clearance 6.48
+set buffer_masters {^(BUF|INV|HB|CKINV)}
+set port_buffer BUFx4f_ASAP7_75t_R
+set hub_west 66
+set hub_east 74
+set hub_north 39
+set setup_margin 0
+set hold_margin 5
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 40
+set clock_max_slew 60
+set clock_sink_slew 50
+set clock_cluster_size 12
+set clock_cluster_diameter 25
+
+# routing
+set route_adjustments {M2 0.5 M3 0.3 M4-M7 0.2}
+
+# views
+set supply_voltage 0.63
+set macro_power [dict create $window_master 0.0025 $index_master 0.001 $table_master 0.001]
