@@ -60,9 +60,21 @@ module drain_sequencer #(
     end
   end
 
+  // Checks start after an edge seen in reset: from a random start state the
+  // reset synchronizer itself is unknown until the first edge.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // one waiting result at most
   always_ff @(posedge clk) begin
-    assert (rst !== 1'b0 || !(trigger && queued && !free))
+    assert (!checks_armed || rst || !(trigger && queued && !free))
       else $error("drain_sequencer: a third result arrived before the unit was free");
   end
 

@@ -1,5 +1,5 @@
 module ewt_tile #(
-  parameter int LANES = 1
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

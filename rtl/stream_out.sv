@@ -209,8 +209,19 @@ module stream_out #(
     end
   end
 
+  // checks start after an edge seen in reset, since a random start leaves rst unknown before it
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (!rst && sr_rvalid != grant_history[SR_LATENCY-1]) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst && sr_rvalid != grant_history[SR_LATENCY-1]) begin
       $error("stream_out: sr_rvalid does not follow a grant by SR_LATENCY edges");
     end
   end

@@ -164,6 +164,25 @@ module tile_ctrl #(
 
   assign freeze_table = freeze_update | mat_we | mat_we_q;
 
+  // Checks start after an edge seen in reset: from a random start state the
+  // reset synchronizer itself is unknown until the first edge.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  logic free_checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      free_checks_armed <= 1'b1;
+    end
+  end
+
   // the table takes its write data straight from the staging registers
   logic [191:0] mat_wdata_q;
 
@@ -172,7 +191,7 @@ module tile_ctrl #(
   end
 
   always_ff @(posedge clk_free) begin
-    assert (rst !== 1'b0 || !(mat_we_q && mat_wdata != mat_wdata_q))
+    assert (!free_checks_armed || rst || !(mat_we_q && mat_wdata != mat_wdata_q))
       else $error("tile_ctrl: staging words changed during a table write");
   end
 
@@ -1057,7 +1076,7 @@ module tile_ctrl #(
 
   // one access per macro and cycle
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       for (int b = 0; b < 8; b++) begin
         for (int m = 0; m < 2; m++) begin
           assert (!(core_access[b][m] && ((wb_gnt && wb_slot == {1'(m), 3'(b)})
@@ -1070,11 +1089,11 @@ module tile_ctrl #(
 
   // a stream write goes only to the plane being taken in, whose slot holds no older plane
   always_ff @(posedge clk) begin
-    assert (rst !== 1'b0 || !(sw_gnt && (sw_slot != taken_plane[3:0] || !slot_busy[sw_slot] || !slot_valid[sw_slot])))
+    assert (!checks_armed || rst || !(sw_gnt && (sw_slot != taken_plane[3:0] || !slot_busy[sw_slot] || !slot_valid[sw_slot])))
       else $error("tile_ctrl: stream write to slot %0d that is not the input plane", sw_slot);
-    assert (rst !== 1'b0 || !(active && in_take && slot_busy[in_plane[3:0]]))
+    assert (!checks_armed || rst || !(active && in_take && slot_busy[in_plane[3:0]]))
       else $error("tile_ctrl: plane granted into slot %0d before its last read", in_plane[3:0]);
-    assert (rst !== 1'b0 || !(active && in_take && index_busy[in_index_slot]))
+    assert (!checks_armed || rst || !(active && in_take && index_busy[in_index_slot]))
       else $error("tile_ctrl: index slot %0d granted before its last read", in_index_slot);
   end
 
@@ -1103,7 +1122,7 @@ module tile_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       for (int b = 0; b < 8; b++) begin
         assert (!(zc_valid && b == 32'(depth_read_slot[2:0]) && zc_macro[b] == depth_read_slot[3] && !zc_zero[b]
                   && zc_address < 8'd75 && velocity_written[depth_read_slot] <= depth_read_group))
@@ -1131,7 +1150,7 @@ module tile_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       for (int b = 0; b < 8; b++) begin
         for (int m = 0; m < 2; m++) begin
           assert (!(core_access[b][m] && {1'(m), 3'(b)} == input_slot && !input_written[core_address[b]]))

@@ -100,8 +100,20 @@ module update_unit #(
     iw_data_q <= iw_data;
   end
 
+  // Checks start after an edge seen in reset: from a random start state the
+  // reset synchronizer itself is unknown until the first edge.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    assert (rst !== 1'b0 || !(index_we && iw_data != iw_data_q))
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!checks_armed || rst || !(index_we && iw_data != iw_data_q))
       else $error("update_unit: index write data changed before the memory took it");
   end
 
@@ -557,12 +569,12 @@ module update_unit #(
 
   // an old word is reloaded only after the last read of its drain
   always_ff @(posedge clk) begin
-    assert (rst !== 1'b0 || !(velocity_old_load && velocity_active && velocity_step != 5'd7))
+    assert (!checks_armed || rst || !(velocity_old_load && velocity_active && velocity_step != 5'd7))
       else $error("update_unit: old velocity word reloaded during its drain");
-    assert (rst !== 1'b0 || !(stress_old_load && stress_old_field <= 4'd5 && normal_active
+    assert (!checks_armed || rst || !(stress_old_load && stress_old_field <= 4'd5 && normal_active
                               && normal_step <= 5'd21 + 5'(stress_old_field) - 5'd3))
       else $error("update_unit: old normal stress word reloaded during its drain");
-    assert (rst !== 1'b0 || !(stress_old_load && stress_old_field >= 4'd6 && shear_active
+    assert (!checks_armed || rst || !(stress_old_load && stress_old_field >= 4'd6 && shear_active
                               && shear_result == stress_old_field && shear_step != 5'd7))
       else $error("update_unit: old shear stress word reloaded during its drain");
   end
@@ -678,8 +690,10 @@ module update_unit #(
     assign word_done[n] = word_valid[n] & (word_cell[n] == 3'd7);
 
     always_ff @(posedge clk) begin
-      if (word_valid[n]) begin
-        word[n][16*word_cell[n] +: 16] <= word_value[n];
+      for (int position = 0; position < 8; position++) begin
+        if (word_valid[n] && word_cell[n] == 3'(position)) begin
+          word[n][16*position +: 16] <= word_value[n];
+        end
       end
       if (word_done[n]) begin
         word_slot[n] <= frame_slot;
@@ -699,7 +713,7 @@ module update_unit #(
     end
 
     always_ff @(posedge clk) begin
-      assert (rst !== 1'b0 || !(word_valid[n] && word_pending[n] && !(write_take && word_grant[n])))
+      assert (!checks_armed || rst || !(word_valid[n] && word_pending[n] && !(write_take && word_grant[n])))
         else $error("update_unit: write-back word %0d overwritten before its write", n);
     end
   end

@@ -160,7 +160,7 @@ module core_tb;
 
   for (genvar b = 0; b < 8; b++) begin : g_shadow
     always @(posedge clk) begin
-      if (!dut.rst) begin
+      if (cycle > 4 && !dut.rst) begin
         for (int m = 0; m < 2; m++) begin
           if (dut.freeze_bank[b / 2] && dut.g_bank[b].u_bank.ce_q[m]) begin
             int slot;
