@@ -35,9 +35,10 @@ First review
        stop past the third edge.
      - serious
      - One replica level. ``plane_in_tready`` comes from an ungated register
-       loaded from the port flop, and both stream handshakes are forced low
-       as soon as ``rst_n`` falls. ``reg_ack`` is a register that is low
-       from the first edge of its reset.
+       loaded from the port flop. Both stream handshakes and ``reg_ack``
+       are low while their domain is in reset, which starts at the second
+       edge after the reset falls, and a transfer on those first edges
+       belongs to the traffic that the reset drops.
      - ``test=freeze`` and ``test=reset``, with beats counted at both
        streams and handshake assertions
    * - R3

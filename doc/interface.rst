@@ -82,8 +82,8 @@ once valid is high, it and the beat stay unchanged until the transfer. The
 receiver may hold ``plane_out_tready`` low until it sees valid.
 
 ``plane_in_tready`` is high only while a started pass still expects beats
-and the input buffer has room. It stays low while ``rst_n`` is asserted or
-synchronized into the core, and while the pipeline is frozen (see Freeze).
+and the input buffer has room. It is low while the core is in reset (see
+Resets) and while the pipeline is frozen (see Freeze).
 The sender must present exactly ``nz * G * 19`` beats for each accepted
 start. The beats of a queued pass may follow the last beat of the running
 pass directly.
@@ -185,32 +185,35 @@ Neither stream loses, repeats or reorders a beat because of a freeze.
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released
-synchronously inside the tile, each through a two-stage synchronizer. Each
-must be held low for at least 40 ns (four ``reg_clk`` periods), with both
-clocks running, so that each domain sees the other's reset. They may be
-asserted alone or together, in any order.
+``rst_n`` and ``reg_rst_n`` may fall and rise at any time. Each passes a
+two-stage synchronizer on its own clock, so a domain enters reset at the
+second edge of its clock after the fall and leaves it at the second edge
+after the rise. Each reset must be held low for at least 40 ns (four
+``reg_clk`` periods), with both clocks running, so that each domain sees the
+other's reset. They may be asserted alone or together, in any order.
 
 ``rst_n`` clears the core: the configuration registers return to their
 reset values, STATUS to zero, every pass in progress is dropped together
-with the beats already taken, and the frozen state is cleared. While it is
-asserted and for two ``clk`` cycles after release, ``plane_in_tready`` and
-``plane_out_tvalid`` are low. Both are forced low as soon as ``rst_n`` falls,
-so no beat is transferred on the first edge of a reset. A register request that the core carried
+with the beats already taken, and the frozen state is cleared.
+``plane_in_tready`` and ``plane_out_tvalid`` are low from the second ``clk``
+edge after ``rst_n`` falls until the second edge after it rises. A beat
+transferred on the first two edges after the fall belongs to the traffic
+that the reset drops. A register request that the core carried
 out before ``rst_n`` fell can still be acknowledged while ``rst_n`` is
 asserted, because the acknowledge takes up to four ``reg_clk`` cycles to
 cross, and its effect is then cleared by the reset. A request that has not
 been acknowledged when ``rst_n`` is released is carried out after the reset
 and then acknowledged.
 
-``reg_rst_n`` clears the register port. ``reg_ack`` is a register, so it
-is low from the first ``reg_clk`` edge after assertion until two cycles after
-release. An acknowledge that is already high when ``reg_rst_n`` falls ends at
-that edge, and its transfer is complete. The core keeps its
+``reg_rst_n`` clears the register port. ``reg_ack`` is a register behind
+the synchronizer, so it is low from the third ``reg_clk`` edge after
+``reg_rst_n`` falls until two cycles after the port leaves reset. An
+acknowledge given on the first edges after the fall completes its transfer.
+The core keeps its
 configuration and any pass runs on. A request that was in progress when
 ``reg_rst_n`` was asserted is not acknowledged, and whether it took effect
-is not defined. This also holds when both resets meet a request. A request may be presented in the first ``reg_clk`` cycle
-after either reset is released. It is acknowledged once both domains are out
+is not defined. This also holds when both resets meet a request. A
+request may be presented in the first ``reg_clk`` cycle after either reset is released. It is acknowledged once both domains are out
 of reset.
 
 After ``rst_n`` is released, the sender restarts plane-in at the first beat

@@ -216,11 +216,12 @@ register port  ``reg_clk``10 ns, asynchronous             register port handshak
 
 Setup uncertainty is 21 ps and hold uncertainty 8 ps. The modes are
 ``func`` and ``shift``, in which both clocks run at 100 MHz with
-``scan_en`` and ``test_mode`` high. Each domain has its own reset, asserted
-asynchronously and released through a two-stage ``reset_sync``. Every other
-flop has a synchronous reset or none, because no ASAP7 scan flop has an
-asynchronous one. ``test_mode`` bypasses the reset synchronizers so that
-scan controls the resets directly.
+``scan_en`` and ``test_mode`` high. Each domain has its own reset, which
+passes a two-flop ``reset_sync`` on its own clock for both assertion and
+release. No flop has an asynchronous reset, because no ASAP7 scan flop has
+one, and so the raw reset reaches only the first flop of its synchronizer.
+Every other flop has a synchronous reset or none. ``test_mode`` bypasses the
+reset synchronizers so that scan controls the resets directly.
 
 The register port crosses to the core with a toggle handshake through
 two-stage synchronizers in each direction, and each side sees the other's
@@ -278,10 +279,12 @@ in that order of priority. At three lanes a slot needs 53 cycles against
 the ideal 48, because the schedule does not reuse x words between groups,
 so three lanes run at about 90% of their ideal rate.
 
-A read reaches the tap buffers five cycles after its table cycle (command
-register, bank input register, macro, capture register, tap buffer). The
+A read reaches the tap buffers six cycles after its table cycle (command
+register, bank input register, macro, capture register, read register at the
+hub, tap buffer). A depth read skips the bank mux and its read register, so
+it reaches the depth buffer after five. The
 selected taps pass a broadcast register at each lane's input, the lane takes
-11 cycles, and the results are gathered per cell and drained one cell per
+12 cycles, and the results are gathered per cell and drained one cell per
 cycle into the velocity, normal and shear update pipelines (12, 12 and 9
 cycles), whose words are written back in free cycles of their macro.
 

@@ -8,15 +8,10 @@ module reset_sync (
   logic stage1_n;
   logic stage2_n;
 
-  // the only flops with an asynchronous reset
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1_n <= 1'b0;
-      stage2_n <= 1'b0;
-    end else begin
-      stage1_n <= 1'b1;
-      stage2_n <= stage1_n;
-    end
+  // assertion and release both pass two flops, so the raw reset reaches only the first stage
+  always_ff @(posedge clk) begin
+    stage1_n <= rst_in_n;
+    stage2_n <= stage1_n;
   end
 
   // scan tests drive the reset straight from the pin

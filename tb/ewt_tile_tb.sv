@@ -463,6 +463,9 @@ module ewt_tile_tb;
     end
   endfunction
 
+  // the core enters reset at the second edge after rst_n falls, so the first two edges may still transfer
+  int core_reset_samples = 0;
+
   function automatic void sample_core();
     bit in_transfer;
     bit out_transfer;
@@ -474,7 +477,10 @@ module ewt_tile_tb;
     if (armed) begin
       if (!rst_n) begin
         since_core_release = 0;
-        if (plane_in_tready !== 1'b0 || plane_out_tvalid !== 1'b0) begin
+        if (core_reset_samples < 3) begin
+          core_reset_samples++;
+        end
+        if (core_reset_samples >= 3 && (plane_in_tready !== 1'b0 || plane_out_tvalid !== 1'b0)) begin
           fail($sformatf("plane_in_tready %b plane_out_tvalid %b while rst_n is low",
                          plane_in_tready, plane_out_tvalid));
         end
@@ -492,6 +498,10 @@ module ewt_tile_tb;
           fail($sformatf("scan_out %h in functional mode", scan_out));
         end
       end
+    end
+
+    if (rst_n) begin
+      core_reset_samples = 0;
     end
 
     if (armed && rst_n && since_core_release >= 2) begin
@@ -555,7 +565,7 @@ module ewt_tile_tb;
       if (ready_mode == READY_SCRIPT) begin
         step_script(out_transfer, (receive_beat + out_per_pass - 1) % 18);
       end
-    end else if (armed && in_transfer && rst_n == 1'b0) begin
+    end else if (armed && in_transfer && rst_n == 1'b0 && core_reset_samples >= 3) begin
       fail("plane-in beat transferred while rst_n is low");
     end
 
@@ -587,10 +597,19 @@ module ewt_tile_tb;
   int completed_at_ack = 0;
   real ack_time = 0.0;
 
+  // the acknowledge register is reset from the third reg_clk edge after reg_rst_n falls
+  int reg_reset_samples = 0;
+
   function automatic void sample_reg();
+    if (reg_rst_n) begin
+      reg_reset_samples = 0;
+    end
     if (reg_armed) begin
       if (!reg_rst_n) begin
-        if (reg_ack !== 1'b0 && since_reg_release == 0) begin
+        if (reg_reset_samples < 4) begin
+          reg_reset_samples++;
+        end
+        if (reg_ack !== 1'b0 && reg_reset_samples >= 4) begin
           fail("reg_ack high while reg_rst_n is low");
         end
         since_reg_release = 0;
@@ -849,6 +868,9 @@ module ewt_tile_tb;
     logic [31:0] status;
     int base;
     load_case(name);
+    if (passes == 0) begin
+      passes = case_passes;
+    end
     configure();
     base = completed;
     start_pass(0, 1);
@@ -1025,7 +1047,7 @@ module ewt_tile_tb;
     ready_mode = READY_RANDOM;
     ready_withhold = 10;
     run_case("shallow_two", 3, 60000);
-    run_case("shallow", 33, 200000);
+    run_case("shallow", 0, 400000);
   endtask
 
   task automatic test_config();
@@ -1168,6 +1190,8 @@ module ewt_tile_tb;
     run_case("arith_ties", 1, 60000);
     run_case("arith_subnormal", 1, 60000);
     run_case("arith_special", 1, 60000);
+    run_case("arith_small", 1, 60000);
+    run_case("arith_probe", 1, 100000);
   endtask
 
   task automatic test_dependent();
@@ -1355,6 +1379,14 @@ module ewt_tile_tb;
       reset_in_transfer(1'b1, 1'b1, 1.1 * s, s % 2 == 0);
     end
 
+    // both resets with the synchronizers bypassed
+    test_mode = 1'b1;
+    pulse_reset(1'b1, 1'b1);
+    wait_cycles(4);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    check_reset_values("reset in test mode");
+
     // a stale plane-in beat offered through rst_n and after it
     pulse_reset(1'b1, 1'b0);
     wait_cycles(50);
@@ -1368,6 +1400,7 @@ module ewt_tile_tb;
   initial begin
     string text;
     logic [31:0] id;
+    int expected_lanes;
     real limit_us;
     if ($value$plusargs("test=%s", text)) begin
       test_name = text;
@@ -1411,6 +1444,10 @@ module ewt_tile_tb;
     if (id[31:8] !== 24'h455754 || lanes < 1 || lanes > 3) begin
       fail($sformatf("ID reads %h", id));
     end
+    if ($value$plusargs("lanes=%d", expected_lanes) && lanes != expected_lanes) begin
+      fail($sformatf("ID gives %0d lanes, the build was made for %0d", lanes, expected_lanes));
+    end
+    $display("lanes %0d", lanes);
 
     limit_us = (test_name == "workload" || test_name == "reset") ? 600.0 : 300.0;
     fork

@@ -281,18 +281,23 @@ module tb_regs;
   // register port monitor
   logic ack_last = 1'b0;
   int   register_release_cycles = 99;
+  int   register_reset_edges = 0;
+  logic reset_edge_window;
+
+  // an acknowledge on the first edges after the reset falls completes its transfer
+  assign reset_edge_window = reg_rst_n === 1'b0 && register_reset_edges < 3;
 
   always @(negedge reg_clk) begin
     if (!reg_ack && reg_rdata !== 32'd0) begin
       fail("reg_rdata is not zero without reg_ack");
     end
-    if (reg_ack && !reg_req) begin
+    if (reg_ack && !reg_req && !reset_edge_window) begin
       fail("reg_ack without a request");
     end
     if (reg_ack && ack_last) begin
       fail("reg_ack high for two cycles");
     end
-    if (reg_ack && register_release_cycles < 2) begin
+    if (reg_ack && register_release_cycles < 2 && !reset_edge_window) begin
       fail("reg_ack within two cycles of the register reset release");
     end
     if ($isunknown(reg_ack)) begin
@@ -309,19 +314,26 @@ module tb_regs;
     end
   end
 
-  // the reset pin reaches reg_ack through the synchronizer's asynchronous clear within 1 ps
+  // the port enters reset at the second edge after the fall, and the acknowledge register at the third
+  always @(posedge reg_clk) begin
+    if (reg_rst_n === 1'b0 && register_reset_edges < 9) begin
+      register_reset_edges <= register_reset_edges + 1;
+    end else if (reg_rst_n === 1'b1) begin
+      register_reset_edges <= 0;
+    end
+  end
+
   always @(posedge reg_ack) begin
-    if (reg_rst_n === 1'b0) begin
+    if (reg_rst_n === 1'b0 && register_reset_edges >= 3) begin
       fail("reg_ack rises in register reset");
     end
   end
 
-  // an acknowledge already high when the reset falls ends at the next edge
   always @(negedge reg_rst_n) begin
-    @(posedge reg_clk);
+    repeat (3) @(posedge reg_clk);
     #1;
     if (!reg_rst_n && (reg_ack !== 1'b0 || reg_rdata !== 32'd0)) begin
-      fail("reg_ack or reg_rdata not low at the first edge of the register reset");
+      fail("reg_ack or reg_rdata not low at the third edge of the register reset");
     end
   end
 
@@ -728,7 +740,7 @@ module tb_regs;
         // acknowledged before the core saw the reset: carried out, then cleared
         core_window_acks++;
         checks++;
-        if (last_ack_time > assert_time + time'(3 * REGISTER_PERIOD) + time'(REGISTER_HALF)) begin
+        if (last_ack_time > assert_time + time'(4 * REGISTER_PERIOD)) begin
           fail($sformatf("request acknowledged %0t ps into the core reset", last_ack_time - assert_time));
         end
       end
