@@ -6,10 +6,12 @@ module align_net #(
   input  logic                         rst,
   input  logic [7:0][127:0]            capture,
   input  logic [2:0]                   velocity_bank,
+  input  logic                         velocity_select,
   input  logic                         velocity_load,
   input  logic                         velocity_buffer,
   input  logic [2:0]                   velocity_word,
   input  logic [2:0]                   stress_bank,
+  input  logic                         stress_select,
   input  logic                         stress_load,
   input  logic                         stress_buffer,
   input  logic [2:0]                   stress_word,
@@ -31,9 +33,17 @@ module align_net #(
   output logic [LANES-1:0][3:0][15:0]  tap_coef
 );
 
-  // bank selection for single-macro reads
-  assign velocity_bus = capture[velocity_bank];
-  assign stress_bus = capture[stress_bank];
+  // Single-macro reads are selected and registered here at the hub. The
+  // capture registers sit in the bank channels, so the wire and the bank mux
+  // take a cycle of their own before the tap buffers and old words.
+  always_ff @(posedge clk) begin
+    if (velocity_select) begin
+      velocity_bus <= capture[velocity_bank];
+    end
+    if (stress_select) begin
+      stress_bus <= capture[stress_bank];
+    end
+  end
 
   // tap buffers: x holds groups g-1, g, g+1, y holds the rows in tap order,
   // and depth holds one word per bank

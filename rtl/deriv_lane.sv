@@ -1,4 +1,4 @@
-// eighth-order axis derivative, binary16 taps to binary32, LATENCY 11
+// eighth-order axis derivative, binary16 taps to binary32, LATENCY 12
 module deriv_lane #(
   parameter int TAG_W = 1
 ) (
@@ -14,12 +14,15 @@ module deriv_lane #(
 );
 
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY = 11;
+  localparam int LATENCY = 12;
   /* verilator lint_on UNUSEDPARAM */
 
   // Only the first unit of each level carries valid and tag. The others get
   // a one-bit dummy tag, and their unread valid and tag registers are
   // removed by synthesis.
+
+  // Every multiplier registers its own copy of its tap and coefficient, so the
+  // broadcast wire from the alignment network has a whole cycle to itself.
 
   // signed products, the minus taps take the negated coefficient
   logic [7:0][31:0] product;
@@ -31,7 +34,7 @@ module deriv_lane #(
   logic [7:1]       product_spare_tag;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  fp_mul16 #(.TAG_W(TAG_W)) u_mul_0 (
+  fp_mul16 #(.TAG_W(TAG_W), .OPERAND_STAGE(1'b1)) u_mul_0 (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (in_valid),
@@ -48,7 +51,7 @@ module deriv_lane #(
 
     assign scale = k[0] ? {~coef[k/2][15], coef[k/2][14:0]} : coef[k/2];
 
-    fp_mul16 #(.TAG_W(1)) u_mul (
+    fp_mul16 #(.TAG_W(1), .OPERAND_STAGE(1'b1)) u_mul (
       .clk       (clk),
       .rst       (rst),
       .in_valid  (in_valid),

@@ -147,10 +147,12 @@ module ewt_tile #(
   logic [7:0]                   bank_read_zero;
   logic [7:0][127:0]            capture;
   logic [2:0]                   velocity_bank;
+  logic                         velocity_select;
   logic                         velocity_load;
   logic                         velocity_buffer;
   logic [2:0]                   velocity_word;
   logic [2:0]                   stress_bank;
+  logic                         stress_select;
   logic                         stress_load;
   logic                         stress_buffer;
   logic [2:0]                   stress_word;
@@ -320,10 +322,12 @@ module ewt_tile #(
     .bank_read_macro        (bank_read_macro),
     .bank_read_zero         (bank_read_zero),
     .velocity_bank          (velocity_bank),
+    .velocity_select        (velocity_select),
     .velocity_load          (velocity_load),
     .velocity_buffer        (velocity_buffer),
     .velocity_word          (velocity_word),
     .stress_bank            (stress_bank),
+    .stress_select          (stress_select),
     .stress_load            (stress_load),
     .stress_buffer          (stress_buffer),
     .stress_word            (stress_word),
@@ -446,10 +450,12 @@ module ewt_tile #(
     .rst             (rst),
     .capture         (capture),
     .velocity_bank   (velocity_bank),
+    .velocity_select (velocity_select),
     .velocity_load   (velocity_load),
     .velocity_buffer (velocity_buffer),
     .velocity_word   (velocity_word),
     .stress_bank     (stress_bank),
+    .stress_select   (stress_select),
     .stress_load     (stress_load),
     .stress_buffer   (stress_buffer),
     .stress_word     (stress_word),

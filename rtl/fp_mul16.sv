@@ -1,6 +1,7 @@
-// binary16 x binary16 to binary32, exact, LATENCY 2
+// binary16 x binary16 to binary32, exact, LATENCY 2, or 3 with the operand stage
 module fp_mul16 #(
-  parameter int TAG_W = 1
+  parameter int TAG_W = 1,
+  parameter bit OPERAND_STAGE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -13,7 +14,28 @@ module fp_mul16 #(
   output logic [31:0]      result
 );
 
-  localparam int LATENCY = 2;
+  localparam int LATENCY = OPERAND_STAGE ? 3 : 2;
+
+  // Operand registers by the multiplier, with the hidden bits decoded, so that
+  // the product starts from local flops when the operands come from far away.
+  logic [15:0] a_operand;
+  logic [15:0] b_operand;
+  logic        a_hidden;
+  logic        b_hidden;
+
+  if (OPERAND_STAGE) begin : g_operand
+    always_ff @(posedge clk) begin
+      a_operand <= a;
+      b_operand <= b;
+      a_hidden <= a[14:10] != 5'd0;
+      b_hidden <= b[14:10] != 5'd0;
+    end
+  end else begin : g_direct
+    assign a_operand = a;
+    assign b_operand = b;
+    assign a_hidden = a[14:10] != 5'd0;
+    assign b_hidden = b[14:10] != 5'd0;
+  end
 
   // operand fields
   logic        a_sign;
@@ -23,12 +45,12 @@ module fp_mul16 #(
   logic [4:0]  b_exp;
   logic [9:0]  b_frac;
 
-  assign a_sign = a[15];
-  assign a_exp = a[14:10];
-  assign a_frac = a[9:0];
-  assign b_sign = b[15];
-  assign b_exp = b[14:10];
-  assign b_frac = b[9:0];
+  assign a_sign = a_operand[15];
+  assign a_exp = a_operand[14:10];
+  assign a_frac = a_operand[9:0];
+  assign b_sign = b_operand[15];
+  assign b_exp = b_operand[14:10];
+  assign b_frac = b_operand[9:0];
 
   // classification
   logic a_zero;
@@ -38,10 +60,10 @@ module fp_mul16 #(
   logic b_inf;
   logic b_nan;
 
-  assign a_zero = (a_exp == 5'd0) && (a_frac == 10'd0);
+  assign a_zero = !a_hidden && (a_frac == 10'd0);
   assign a_inf = (a_exp == 5'd31) && (a_frac == 10'd0);
   assign a_nan = (a_exp == 5'd31) && (a_frac != 10'd0);
-  assign b_zero = (b_exp == 5'd0) && (b_frac == 10'd0);
+  assign b_zero = !b_hidden && (b_frac == 10'd0);
   assign b_inf = (b_exp == 5'd31) && (b_frac == 10'd0);
   assign b_nan = (b_exp == 5'd31) && (b_frac != 10'd0);
 
@@ -51,10 +73,10 @@ module fp_mul16 #(
   logic [5:0]  a_scale;
   logic [5:0]  b_scale;
 
-  assign a_sig = {a_exp != 5'd0, a_frac};
-  assign b_sig = {b_exp != 5'd0, b_frac};
-  assign a_scale = (a_exp == 5'd0) ? 6'd1 : {1'b0, a_exp};
-  assign b_scale = (b_exp == 5'd0) ? 6'd1 : {1'b0, b_exp};
+  assign a_sig = {a_hidden, a_frac};
+  assign b_sig = {b_hidden, b_frac};
+  assign a_scale = a_hidden ? {1'b0, a_exp} : 6'd1;
+  assign b_scale = b_hidden ? {1'b0, b_exp} : 6'd1;
 
   // stage 1: raw product
   logic [21:0] s1_product;

@@ -15,8 +15,8 @@ module group_schedule #(
   // an op is {valid, old word, type or field, word}, and a depth read takes both ports
   if (LANES == 1) begin : g_lanes_1
     assign frame_last = 8'd143;
-    assign consume_delay = 8'd7;
-    assign material_cycle = 8'd0;
+    assign consume_delay = 8'd8;
+    assign material_cycle = 8'd1;
 
     always_comb begin
       velocity_op = 10'd0;
@@ -117,7 +117,7 @@ module group_schedule #(
         8'd25: begin
           velocity_op = {1'b1, 1'b0, 5'd7, 3'd7};
         end
-        8'd26: begin
+        8'd27: begin
           depth_op = 1'b1;
           velocity_op = {1'b1, 1'b0, 5'd5, 3'd0};
         end
@@ -130,7 +130,7 @@ module group_schedule #(
         8'd36: begin
           stress_op = {1'b1, 1'b0, 5'd9, 3'd2};
         end
-        8'd39: begin
+        8'd40: begin
           velocity_op = {1'b1, 1'b1, 5'd1, 3'd0};
         end
         8'd42: begin
@@ -157,7 +157,7 @@ module group_schedule #(
         8'd49: begin
           stress_op = {1'b1, 1'b0, 5'd10, 3'd7};
         end
-        8'd50: begin
+        8'd51: begin
           depth_op = 1'b1;
           velocity_op = {1'b1, 1'b0, 5'd8, 3'd0};
         end
@@ -194,7 +194,7 @@ module group_schedule #(
         8'd73: begin
           velocity_op = {1'b1, 1'b0, 5'd13, 3'd7};
         end
-        8'd74: begin
+        8'd75: begin
           depth_op = 1'b1;
           velocity_op = {1'b1, 1'b0, 5'd11, 3'd0};
         end
@@ -207,7 +207,7 @@ module group_schedule #(
         8'd84: begin
           stress_op = {1'b1, 1'b0, 5'd15, 3'd2};
         end
-        8'd87: begin
+        8'd88: begin
           velocity_op = {1'b1, 1'b1, 5'd2, 3'd0};
         end
         8'd90: begin
@@ -234,11 +234,11 @@ module group_schedule #(
         8'd97: begin
           stress_op = {1'b1, 1'b0, 5'd16, 3'd7};
         end
-        8'd98: begin
+        8'd99: begin
           depth_op = 1'b1;
           velocity_op = {1'b1, 1'b0, 5'd14, 3'd0};
         end
-        8'd122: begin
+        8'd123: begin
           depth_op = 1'b1;
           velocity_op = {1'b1, 1'b0, 5'd17, 3'd0};
         end
@@ -248,8 +248,8 @@ module group_schedule #(
     end
   end else if (LANES == 2) begin : g_lanes_2
     assign frame_last = 8'd71;
-    assign consume_delay = 8'd11;
-    assign material_cycle = 8'd7;
+    assign consume_delay = 8'd12;
+    assign material_cycle = 8'd9;
 
     always_comb begin
       velocity_op = 10'd0;
@@ -328,11 +328,11 @@ module group_schedule #(
           velocity_op = {1'b1, 1'b0, 5'd7, 3'd1};
         end
         8'd18: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd5, 3'd0};
+          velocity_op = {1'b1, 1'b0, 5'd7, 3'd2};
         end
         8'd19: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd2};
+          depth_op = 1'b1;
+          velocity_op = {1'b1, 1'b0, 5'd5, 3'd0};
         end
         8'd20: begin
           velocity_op = {1'b1, 1'b0, 5'd7, 3'd3};
@@ -368,11 +368,11 @@ module group_schedule #(
           stress_op = {1'b1, 1'b0, 5'd10, 3'd3};
         end
         8'd30: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd8, 3'd0};
+          stress_op = {1'b1, 1'b0, 5'd10, 3'd4};
         end
         8'd31: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd4};
+          depth_op = 1'b1;
+          velocity_op = {1'b1, 1'b0, 5'd8, 3'd0};
         end
         8'd32: begin
           stress_op = {1'b1, 1'b0, 5'd10, 3'd5};
@@ -385,10 +385,10 @@ module group_schedule #(
           stress_op = {1'b1, 1'b0, 5'd10, 3'd7};
         end
         8'd35: begin
-          velocity_op = {1'b1, 1'b1, 5'd1, 3'd0};
+          velocity_op = {1'b1, 1'b0, 5'd12, 3'd1};
         end
         8'd36: begin
-          velocity_op = {1'b1, 1'b0, 5'd12, 3'd1};
+          velocity_op = {1'b1, 1'b1, 5'd1, 3'd0};
         end
         8'd37: begin
           velocity_op = {1'b1, 1'b0, 5'd12, 3'd2};
@@ -406,11 +406,11 @@ module group_schedule #(
           velocity_op = {1'b1, 1'b0, 5'd13, 3'd3};
         end
         8'd42: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd11, 3'd0};
+          velocity_op = {1'b1, 1'b0, 5'd13, 3'd4};
         end
         8'd43: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd4};
+          depth_op = 1'b1;
+          velocity_op = {1'b1, 1'b0, 5'd11, 3'd0};
         end
         8'd44: begin
           velocity_op = {1'b1, 1'b0, 5'd13, 3'd5};
@@ -441,11 +441,11 @@ module group_schedule #(
           stress_op = {1'b1, 1'b0, 5'd16, 3'd3};
         end
         8'd54: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd14, 3'd0};
+          stress_op = {1'b1, 1'b0, 5'd16, 3'd4};
         end
         8'd55: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd4};
+          depth_op = 1'b1;
+          velocity_op = {1'b1, 1'b0, 5'd14, 3'd0};
         end
         8'd56: begin
           stress_op = {1'b1, 1'b0, 5'd16, 3'd5};
@@ -456,10 +456,10 @@ module group_schedule #(
         8'd58: begin
           stress_op = {1'b1, 1'b0, 5'd16, 3'd7};
         end
-        8'd59: begin
+        8'd60: begin
           velocity_op = {1'b1, 1'b1, 5'd2, 3'd0};
         end
-        8'd66: begin
+        8'd67: begin
           depth_op = 1'b1;
           velocity_op = {1'b1, 1'b0, 5'd17, 3'd0};
         end
@@ -469,8 +469,8 @@ module group_schedule #(
     end
   end else if (LANES == 3) begin : g_lanes_3
     assign frame_last = 8'd52;
-    assign consume_delay = 8'd13;
-    assign material_cycle = 8'd8;
+    assign consume_delay = 8'd14;
+    assign material_cycle = 8'd10;
 
     always_comb begin
       velocity_op = 10'd0;
@@ -538,42 +538,42 @@ module group_schedule #(
           stress_op = {1'b1, 1'b1, 5'd5, 3'd0};
         end
         8'd15: begin
-          velocity_op = {1'b1, 1'b1, 5'd0, 3'd0};
+          velocity_op = {1'b1, 1'b0, 5'd7, 3'd0};
           stress_op = {1'b1, 1'b1, 5'd7, 3'd0};
         end
         8'd16: begin
+          velocity_op = {1'b1, 1'b0, 5'd7, 3'd1};
+        end
+        8'd17: begin
           depth_op = 1'b1;
           velocity_op = {1'b1, 1'b0, 5'd5, 3'd0};
         end
-        8'd17: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd0};
+        8'd18: begin
+          velocity_op = {1'b1, 1'b0, 5'd7, 3'd2};
           stress_op = {1'b1, 1'b1, 5'd8, 3'd0};
         end
-        8'd18: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd1};
-        end
         8'd19: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd2};
+          velocity_op = {1'b1, 1'b0, 5'd7, 3'd3};
           stress_op = {1'b1, 1'b0, 5'd9, 3'd0};
         end
         8'd20: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd3};
+          velocity_op = {1'b1, 1'b0, 5'd7, 3'd4};
           stress_op = {1'b1, 1'b0, 5'd9, 3'd1};
         end
         8'd21: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd4};
+          velocity_op = {1'b1, 1'b0, 5'd7, 3'd5};
           stress_op = {1'b1, 1'b0, 5'd9, 3'd2};
         end
         8'd22: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd5};
+          velocity_op = {1'b1, 1'b0, 5'd7, 3'd6};
           stress_op = {1'b1, 1'b0, 5'd10, 3'd0};
         end
         8'd23: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd6};
+          velocity_op = {1'b1, 1'b0, 5'd7, 3'd7};
           stress_op = {1'b1, 1'b0, 5'd10, 3'd1};
         end
         8'd24: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd7};
+          velocity_op = {1'b1, 1'b1, 5'd0, 3'd0};
           stress_op = {1'b1, 1'b0, 5'd10, 3'd2};
         end
         8'd25: begin
@@ -604,41 +604,41 @@ module group_schedule #(
           stress_op = {1'b1, 1'b1, 5'd6, 3'd0};
         end
         8'd32: begin
+          velocity_op = {1'b1, 1'b0, 5'd13, 3'd2};
+        end
+        8'd33: begin
           depth_op = 1'b1;
           velocity_op = {1'b1, 1'b0, 5'd11, 3'd0};
         end
-        8'd33: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd2};
-        end
         8'd34: begin
-          velocity_op = {1'b1, 1'b1, 5'd1, 3'd0};
+          velocity_op = {1'b1, 1'b0, 5'd13, 3'd3};
         end
         8'd35: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd3};
+          velocity_op = {1'b1, 1'b0, 5'd13, 3'd4};
           stress_op = {1'b1, 1'b0, 5'd15, 3'd0};
         end
         8'd36: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd4};
+          velocity_op = {1'b1, 1'b0, 5'd13, 3'd5};
           stress_op = {1'b1, 1'b0, 5'd15, 3'd1};
         end
         8'd37: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd5};
+          velocity_op = {1'b1, 1'b0, 5'd13, 3'd6};
           stress_op = {1'b1, 1'b0, 5'd15, 3'd2};
         end
         8'd38: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd6};
+          velocity_op = {1'b1, 1'b0, 5'd13, 3'd7};
           stress_op = {1'b1, 1'b0, 5'd16, 3'd0};
         end
         8'd39: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd7};
+          velocity_op = {1'b1, 1'b1, 5'd1, 3'd0};
           stress_op = {1'b1, 1'b0, 5'd16, 3'd1};
         end
         8'd40: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd14, 3'd0};
+          stress_op = {1'b1, 1'b0, 5'd16, 3'd2};
         end
         8'd41: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd2};
+          depth_op = 1'b1;
+          velocity_op = {1'b1, 1'b0, 5'd14, 3'd0};
         end
         8'd42: begin
           stress_op = {1'b1, 1'b0, 5'd16, 3'd3};
@@ -655,11 +655,11 @@ module group_schedule #(
         8'd46: begin
           stress_op = {1'b1, 1'b0, 5'd16, 3'd7};
         end
-        8'd48: begin
+        8'd49: begin
           depth_op = 1'b1;
           velocity_op = {1'b1, 1'b0, 5'd17, 3'd0};
         end
-        8'd50: begin
+        8'd51: begin
           velocity_op = {1'b1, 1'b1, 5'd2, 3'd0};
         end
         default: begin

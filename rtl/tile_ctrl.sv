@@ -65,10 +65,12 @@ module tile_ctrl #(
   output logic [7:0]                   bank_read_macro,
   output logic [7:0]                   bank_read_zero,
   output logic [2:0]                   velocity_bank,
+  output logic                         velocity_select,
   output logic                         velocity_load,
   output logic                         velocity_buffer,
   output logic [2:0]                   velocity_word,
   output logic [2:0]                   stress_bank,
+  output logic                         stress_select,
   output logic                         stress_load,
   output logic                         stress_buffer,
   output logic [2:0]                   stress_word,
@@ -792,14 +794,12 @@ module tile_ctrl #(
 
   // command stage
   logic       vc_valid;
-  logic       vc_zero;
   logic [3:0] vc_slot;
   logic [7:0] vc_address;
   logic       vc_old;
   logic       vc_buffer;
   logic [2:0] vc_word;
   logic       sc_valid;
-  logic       sc_zero;
   logic [3:0] sc_slot;
   logic [7:0] sc_address;
   logic       sc_old;
@@ -808,8 +808,13 @@ module tile_ctrl #(
   logic [3:0] sc_field;
   logic       zc_valid;
   logic [7:0] zc_address;
-  logic [7:0] zc_macro;
-  logic [7:0] zc_zero;
+  logic       v_command;
+  logic       s_command;
+  logic       z_command;
+
+  assign v_command = frame_active & v_op_valid & !depth_op;
+  assign s_command = frame_active & s_op_valid & !depth_op;
+  assign z_command = frame_active & depth_op;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -817,20 +822,18 @@ module tile_ctrl #(
       sc_valid <= 1'b0;
       zc_valid <= 1'b0;
     end else begin
-      vc_valid <= frame_active & v_op_valid & !depth_op;
-      sc_valid <= frame_active & s_op_valid & !depth_op;
-      zc_valid <= frame_active & depth_op;
+      vc_valid <= v_command;
+      sc_valid <= s_command;
+      zc_valid <= z_command;
     end
   end
 
   always_ff @(posedge clk) begin
-    vc_zero <= v_read[8];
     vc_address <= v_read[7:0];
     vc_slot <= f_v_slot;
     vc_old <= v_op_old;
     vc_buffer <= v_axis[0];
     vc_word <= v_op_word;
-    sc_zero <= s_read[8];
     sc_address <= s_read[7:0];
     sc_slot <= f_s_slot;
     sc_old <= s_op_old;
@@ -838,75 +841,111 @@ module tile_ctrl #(
     sc_word <= s_op_word;
     sc_field <= s_op_code[3:0];
     zc_address <= z_address;
-    zc_macro <= z_macro;
-    zc_zero <= z_zero;
   end
 
-  // macro use by the core reads of this cycle
+  // Macro use by the core reads is decoded ahead of the command stage and
+  // registered per bank, so the grants and the bank commands start from flops.
+  // A stress read wins a bank over a velocity read, and both over a depth read.
   logic [7:0]      core_bank;
   logic [7:0]      core_macro;
   logic [7:0]      core_zero;
-  logic [7:0][7:0] core_address;
   logic [7:0][1:0] core_access;
+  logic [7:0]      core_velocity;
+  logic [7:0]      core_stress;
+  logic [7:0][7:0] core_address;
+  logic [7:0]      next_bank;
+  logic [7:0]      next_macro;
+  logic [7:0]      next_zero;
+  logic [7:0]      next_velocity;
+  logic [7:0]      next_stress;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      core_bank[b] = 1'b0;
-      core_macro[b] = 1'b0;
-      core_zero[b] = 1'b0;
-      core_address[b] = zc_address;
-      if (zc_valid) begin
-        core_bank[b] = 1'b1;
-        core_macro[b] = zc_macro[b];
-        core_zero[b] = zc_zero[b];
+      next_velocity[b] = v_command & (f_v_slot[2:0] == 3'(b));
+      next_stress[b] = s_command & (f_s_slot[2:0] == 3'(b));
+      next_bank[b] = z_command | next_velocity[b] | next_stress[b];
+      next_macro[b] = z_macro[b];
+      next_zero[b] = z_zero[b];
+      if (next_velocity[b]) begin
+        next_macro[b] = f_v_slot[3];
+        next_zero[b] = v_read[8];
       end
-      if (vc_valid & (vc_slot[2:0] == 3'(b))) begin
-        core_bank[b] = 1'b1;
-        core_macro[b] = vc_slot[3];
-        core_zero[b] = vc_zero;
-        core_address[b] = vc_address;
+      if (next_stress[b]) begin
+        next_macro[b] = f_s_slot[3];
+        next_zero[b] = s_read[8];
       end
-      if (sc_valid & (sc_slot[2:0] == 3'(b))) begin
-        core_bank[b] = 1'b1;
-        core_macro[b] = sc_slot[3];
-        core_zero[b] = sc_zero;
-        core_address[b] = sc_address;
-      end
-      core_access[b][0] = core_bank[b] & !core_zero[b] & !core_macro[b];
-      core_access[b][1] = core_bank[b] & !core_zero[b] & core_macro[b];
     end
   end
 
-  // grants: write-back before stream writes, stream reads take what is left
-  logic sw_bank_taken;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_bank <= '0;
+      core_access <= '0;
+    end else begin
+      core_bank <= next_bank;
+      for (int b = 0; b < 8; b++) begin
+        core_access[b][0] <= next_bank[b] & !next_zero[b] & !next_macro[b];
+        core_access[b][1] <= next_bank[b] & !next_zero[b] & next_macro[b];
+      end
+    end
+  end
 
-  assign wb_gnt = wb_req & !core_access[wb_slot[2:0]][wb_slot[3]];
-  assign sw_bank_taken = wb_gnt & (wb_slot[2:0] == sw_slot[2:0]);
-  assign sw_gnt = sw_req & !core_access[sw_slot[2:0]][sw_slot[3]] & !sw_bank_taken;
-  assign sr_gnt = sr_req & !core_bank[sr_slot[2:0]] & !(wb_gnt & (wb_slot == sr_slot))
-                  & !(sw_gnt & (sw_slot == sr_slot));
+  always_ff @(posedge clk) begin
+    core_macro <= next_macro;
+    core_zero <= next_zero;
+    core_velocity <= next_velocity & ~next_stress;
+    core_stress <= next_stress;
+  end
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_write_stream[b] = sw_gnt & (sw_slot[2:0] == 3'(b));
+      if (core_stress[b]) begin
+        core_address[b] = sc_address;
+      end else if (core_velocity[b]) begin
+        core_address[b] = vc_address;
+      end else begin
+        core_address[b] = zc_address;
+      end
+    end
+  end
+
+  // Grants: write-back before stream writes, stream reads take what is left.
+  // Each macro's share is decoded from its own bank's core use, and the grants
+  // to the requesters are the OR of the shares.
+  logic [7:0][1:0] write_back;
+  logic [7:0][1:0] stream_write;
+  logic [7:0][1:0] stream_read;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      for (int m = 0; m < 2; m++) begin
+        write_back[b][m] = wb_req & (wb_slot == {1'(m), 3'(b)}) & !core_access[b][m];
+      end
+      for (int m = 0; m < 2; m++) begin
+        stream_write[b][m] = sw_req & (sw_slot == {1'(m), 3'(b)}) & !core_access[b][m] & (write_back[b] == '0);
+        stream_read[b][m] = sr_req & (sr_slot == {1'(m), 3'(b)}) & !core_bank[b] & !write_back[b][m]
+                            & !stream_write[b][m];
+      end
+    end
+  end
+
+  assign wb_gnt = write_back != '0;
+  assign sw_gnt = stream_write != '0;
+  assign sr_gnt = stream_read != '0;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_write_stream[b] = stream_write[b] != '0;
       bank_read_macro[b] = core_bank[b] ? core_macro[b] : sr_slot[3];
       bank_read_zero[b] = core_bank[b] & core_zero[b];
       for (int m = 0; m < 2; m++) begin
-        logic [3:0] slot;
-        logic       write_back;
-        logic       stream_write;
-        logic       stream_read;
-        slot = {1'(m), 3'(b)};
-        write_back = wb_gnt & (wb_slot == slot);
-        stream_write = sw_gnt & (sw_slot == slot);
-        stream_read = sr_gnt & (sr_slot == slot);
-        bank_ce[b][m] = core_access[b][m] | write_back | stream_write | stream_read;
-        bank_we[b][m] = write_back | stream_write;
+        bank_ce[b][m] = core_access[b][m] | write_back[b][m] | stream_write[b][m] | stream_read[b][m];
+        bank_we[b][m] = write_back[b][m] | stream_write[b][m];
         if (core_access[b][m]) begin
           bank_address[b][m] = core_address[b];
-        end else if (write_back) begin
+        end else if (write_back[b][m]) begin
           bank_address[b][m] = wb_address;
-        end else if (stream_write) begin
+        end else if (stream_write[b][m]) begin
           bank_address[b][m] = sw_addr;
         end else begin
           bank_address[b][m] = sr_addr;
@@ -934,18 +973,19 @@ module tile_ctrl #(
   assign sr_rvalid = sr_valid_pipe[2];
   assign sr_bank = sr_bank_pipe[2];
 
-  // load destinations follow the read to the capture register
-  logic [2:0]      v_dest_load;
-  logic [2:0]      v_dest_old;
-  logic [2:0]      v_dest_buffer;
-  logic [2:0][2:0] v_dest_word;
+  // load destinations follow the read to the capture register, and single-macro
+  // reads one stage further to the read register at the hub
+  logic [3:0]      v_dest_load;
+  logic [3:0]      v_dest_old;
+  logic [3:0]      v_dest_buffer;
+  logic [3:0][2:0] v_dest_word;
   logic [2:0][2:0] v_dest_bank;
-  logic [2:0]      s_dest_load;
-  logic [2:0]      s_dest_old;
-  logic [2:0]      s_dest_buffer;
-  logic [2:0][2:0] s_dest_word;
+  logic [3:0]      s_dest_load;
+  logic [3:0]      s_dest_old;
+  logic [3:0]      s_dest_buffer;
+  logic [3:0][2:0] s_dest_word;
   logic [2:0][2:0] s_dest_bank;
-  logic [2:0][3:0] s_dest_field;
+  logic [3:0][3:0] s_dest_field;
   logic [2:0]      z_dest_load;
 
   always_ff @(posedge clk) begin
@@ -956,35 +996,37 @@ module tile_ctrl #(
       s_dest_old <= '0;
       z_dest_load <= '0;
     end else begin
-      v_dest_load <= {v_dest_load[1:0], vc_valid & !vc_old};
-      v_dest_old <= {v_dest_old[1:0], vc_valid & vc_old};
-      s_dest_load <= {s_dest_load[1:0], sc_valid & !sc_old};
-      s_dest_old <= {s_dest_old[1:0], sc_valid & sc_old};
+      v_dest_load <= {v_dest_load[2:0], vc_valid & !vc_old};
+      v_dest_old <= {v_dest_old[2:0], vc_valid & vc_old};
+      s_dest_load <= {s_dest_load[2:0], sc_valid & !sc_old};
+      s_dest_old <= {s_dest_old[2:0], sc_valid & sc_old};
       z_dest_load <= {z_dest_load[1:0], zc_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    v_dest_buffer <= {v_dest_buffer[1:0], vc_buffer};
-    v_dest_word <= {v_dest_word[1:0], vc_word};
+    v_dest_buffer <= {v_dest_buffer[2:0], vc_buffer};
+    v_dest_word <= {v_dest_word[2:0], vc_word};
     v_dest_bank <= {v_dest_bank[1:0], vc_slot[2:0]};
-    s_dest_buffer <= {s_dest_buffer[1:0], sc_buffer};
-    s_dest_word <= {s_dest_word[1:0], sc_word};
+    s_dest_buffer <= {s_dest_buffer[2:0], sc_buffer};
+    s_dest_word <= {s_dest_word[2:0], sc_word};
     s_dest_bank <= {s_dest_bank[1:0], sc_slot[2:0]};
-    s_dest_field <= {s_dest_field[1:0], sc_field};
+    s_dest_field <= {s_dest_field[2:0], sc_field};
   end
 
-  assign velocity_load = v_dest_load[2];
-  assign velocity_buffer = v_dest_buffer[2];
-  assign velocity_word = v_dest_word[2];
   assign velocity_bank = v_dest_bank[2];
-  assign velocity_old_load = v_dest_old[2];
-  assign stress_load = s_dest_load[2];
-  assign stress_buffer = s_dest_buffer[2];
-  assign stress_word = s_dest_word[2];
+  assign velocity_select = v_dest_load[2] | v_dest_old[2];
+  assign velocity_load = v_dest_load[3];
+  assign velocity_buffer = v_dest_buffer[3];
+  assign velocity_word = v_dest_word[3];
+  assign velocity_old_load = v_dest_old[3];
   assign stress_bank = s_dest_bank[2];
-  assign stress_old_load = s_dest_old[2];
-  assign stress_old_field = s_dest_field[2];
+  assign stress_select = s_dest_load[2] | s_dest_old[2];
+  assign stress_load = s_dest_load[3];
+  assign stress_buffer = s_dest_buffer[3];
+  assign stress_word = s_dest_word[3];
+  assign stress_old_load = s_dest_old[3];
+  assign stress_old_field = s_dest_field[3];
   assign depth_load = z_dest_load[2];
 
   // consumption: LANES cells per cycle in type order; the counter runs a cycle
@@ -1124,7 +1166,7 @@ module tile_ctrl #(
   always_ff @(posedge clk) begin
     if (checks_armed && !rst) begin
       for (int b = 0; b < 8; b++) begin
-        assert (!(zc_valid && b == 32'(depth_read_slot[2:0]) && zc_macro[b] == depth_read_slot[3] && !zc_zero[b]
+        assert (!(zc_valid && b == 32'(depth_read_slot[2:0]) && core_macro[b] == depth_read_slot[3] && !core_zero[b]
                   && zc_address < 8'd75 && velocity_written[depth_read_slot] <= depth_read_group))
           else $error("tile_ctrl: stress read velocity of slot %0d group %0d before its write-back",
                       depth_read_slot, depth_read_group);

@@ -38,8 +38,9 @@ RESULTS = [
     ("syz", "H", 6, [16, 17]),
 ]
 
-READ_LATENCY = 5      # table cycle to tap buffer or old-word register visible
-LANE_LATENCY = 11
+READ_LATENCY = 6      # table cycle to tap buffer or old-word register visible
+DEPTH_LATENCY = 5     # table cycle to depth buffer visible, without the read register at the hub
+LANE_LATENCY = 12
 BROADCAST = 1         # selection cycle to lane input
 INDEX_TO_COEF = 6     # index read cycle to first coefficient visible
 WRITE_MARGIN = 2       # free port cycles beyond the write-backs of one group
@@ -120,8 +121,9 @@ def build(lanes, period, delay, material):
         previous_use[buffer_of(t)] = delay + last[t] - period
     for t in range(18):
         b = buffer_of(t)
-        release = previous_use[b] - (READ_LATENCY - 1)
-        deadline = delay + first[t] - READ_LATENCY
+        latency = DEPTH_LATENCY if b == "Z" else READ_LATENCY
+        release = previous_use[b] - (latency - 1)
+        deadline = delay + first[t] - latency
         port = "Z" if b == "Z" else TYPES[t][0]
         for w in range(words_of(t)):
             ops.append(("type%d.w%d" % (t, w), port, release, deadline, ("window", t, w)))
@@ -227,7 +229,7 @@ def free_cycles(table, period):
 def search(lanes):
     cons = 144 // lanes
     for period in range(cons, cons + 24):
-        for delay in range(READ_LATENCY, 40):
+        for delay in range(min(READ_LATENCY, DEPTH_LATENCY), 40):
             for material in range(0, period):
                 try:
                     table, placed, starts = build(lanes, period, delay, material)
@@ -361,10 +363,10 @@ def self_test():
     """Each check must refuse a schedule that breaks it."""
     global READ_LATENCY, INDEX_TO_COEF, WRITE_MARGIN
     cases = [
-        ("reads too late for the first type", dict(lanes=2, period=72, delay=6, material=7), None),
-        ("material loaded too late", dict(lanes=2, period=72, delay=11, material=40), None),
-        ("frame too short for the writes", dict(lanes=3, period=48, delay=13, material=8), None),
-        ("coefficients needed earlier than they arrive", dict(lanes=2, period=72, delay=11, material=7),
+        ("reads too late for the first type", dict(lanes=2, period=72, delay=7, material=9), None),
+        ("material loaded too late", dict(lanes=2, period=72, delay=12, material=40), None),
+        ("frame too short for the writes", dict(lanes=3, period=48, delay=14, material=10), None),
+        ("coefficients needed earlier than they arrive", dict(lanes=2, period=72, delay=12, material=9),
          ("INDEX_TO_COEF", 40)),
     ]
     failed = 0
@@ -382,7 +384,7 @@ def self_test():
         finally:
             if override:
                 globals()[override[0]] = saved
-    build(2, 72, 11, 7)
+    build(2, 72, 12, 9)
     print("accepted: the LANES = 2 schedule")
     return 1 if failed else 0
 

@@ -1,6 +1,6 @@
 #!/bin/sh
 # each core assertion must fire on a copy of the RTL broken on purpose: tests/core/assertions.sh
-work=/var/cache/ewt/core/mut
+work=${CORE_BUILD:-/var/cache/ewt/core}/mut
 status=0
 check() {
   name=$1; file=$2; from=$3; to=$4; expect=$5; case=${6:-gaps}; args=${7:-+in_withhold=90 +out_withhold=60}
@@ -20,8 +20,8 @@ PY
     echo "SILENT: $name"; status=1
   fi
 }
-check macro_twice tile_ctrl.sv "assign sw_gnt = sw_req & !core_access[sw_slot[2:0]][sw_slot[3]] & !sw_bank_taken;" \
-  "assign sw_gnt = sw_req & !sw_bank_taken;" "two accesses to window macro" workload "+in_withhold=70"
+check macro_twice tile_ctrl.sv "& !core_access[b][m] & (write_back[b] == '0);" \
+  "& (write_back[b] == '0);" "two accesses to window macro" workload
 check slot_busy tile_ctrl.sv "assign grant_room = active & !slot_busy[in_plane[3:0]]" "assign grant_room = active" \
   "before its last read" smallest_one "+seed=1"
 check index_busy tile_ctrl.sv "& !index_busy[in_index_slot]" "" "index slot" random_3 "+seed=1"

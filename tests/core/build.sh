@@ -2,7 +2,7 @@
 # build the core bench at one lane count: tests/core/build.sh LANES
 set -e
 lanes=${1:-2}
-out=/var/cache/ewt/core/l$lanes
+out=${CORE_BUILD:-/var/cache/ewt/core}/l$lanes
 mkdir -p $out
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DLANES=$lanes \
   --top-module core_tb -Mdir $out -o core_tb \
