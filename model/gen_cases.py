@@ -225,6 +225,70 @@ def subnormal_case(name, seed):
     return chain(case, rng, fields, material, 1, True)
 
 
+def small_values(rng, shape):
+    # subnormals with a leading bit drawn evenly from 0 to 9, and small normals
+    lead = rng.integers(0, 10, size=shape)
+    low = rng.integers(0, 1 << 10, size=shape) & ((1 << lead) - 1)
+    bits = ((1 << lead) | low).astype(np.uint16)
+    normal = rng.integers(0x0400, 0x1C00, size=shape).astype(np.uint16)
+    pick = rng.random(shape)
+    bits = np.where(pick < 0.3, normal, bits)
+    bits = np.where(pick > 0.85, 0, bits).astype(np.uint16)
+    return bits | (rng.integers(0, 2, size=shape).astype(np.uint16) << 15)
+
+
+def small_case(name, seed):
+    # Small fields against coefficients near one keep every product visible in
+    # the binary16 result. Entries of zeros pass the old value through, so the
+    # widening of a subnormal old value is seen on its own.
+    rng = np.random.default_rng(seed)
+    nx, ny, nz = 16, 4, 8
+    magnitude = rng.uniform(0.5, 8.0, 12) * rng.choice([-1, 1], 12)
+    coef = f16_bits(magnitude)
+    table = f16_bits(rng.uniform(0.25, 4.0, size=(64, 12)) * rng.choice([-1, 1], size=(64, 12)))
+    choices = np.arange(5, 64, 6)
+    table[choices[:4]] = 0
+    case = Case(name, nx, ny, nz, coef, table, choices)
+    fields = small_values(rng, (9, nz, ny, nx))
+    material = layered_material(rng, case.shape, choices)
+    return chain(case, rng, fields, material, 1, True)
+
+
+def probe_case(name):
+    # Each probe cell gets one tiny product t from a single x tap, times
+    # C11 = 2^15, and a y term that puts sxx exactly on a binary16 tie, so
+    # any error in t flips the rounding. Plane k holds the probes of tap k,
+    # row j the probe of cell 4 + j, and products run over leading bits 0 to 7.
+    nx, ny, nz = 16, 8, 16
+    coef = np.zeros(12, dtype=np.uint16)
+    coef[0:4] = 0x0001
+    coef[4:8] = f16_bits([2.0 ** -24, 0.5, -0.25, 0.125])
+    coef[8:12] = f16_bits([1.0, -0.5, 0.25, -0.125])
+    products = [1, 3, 6, 15, 24, 48, 96, 192]
+    table = np.zeros((64, 12), dtype=np.uint16)
+    for n, product in enumerate(products):
+        table[1 + n, 0] = f16_bits([2.0 ** 15])[0]
+        table[1 + n, 1] = f16_bits([1280 - product])[0]
+    case = Case(name, nx, ny, nz, coef, table, range(9))
+    fields = np.zeros((9, nz, ny, nx), dtype=np.uint16)
+    material = np.zeros((nz, ny, nx), dtype=np.int64)
+    for z in range(nz):
+        tap = z % 8
+        m = tap // 2
+        for j in range(ny):
+            i = 4 + j
+            n = 4 * (z // 8) + j // 2
+            x = i + m if tap % 2 == 0 else i - 1 - m
+            fields[0, z, j, x] = products[n] | (0x8000 if tap % 2 else 0)
+            fields[1, z, j, i] = f16_bits([2.0 ** -9])[0]
+            material[z, j, i] = 1 + n
+    new, _ = case.add_pass(fields, material, np.random.default_rng(118))
+    for z in range(nz):
+        for j in range(ny):
+            assert new[3, z, j, 4 + j] == 0x0002, (z, j, hex(new[3, z, j, 4 + j]))
+    return case
+
+
 def special_case(name, seed):
     rng = np.random.default_rng(seed)
     nx, ny, nz = 16, 2, 6
@@ -280,11 +344,13 @@ def all_cases():
     cases.append(realistic_case("smallest_one", 108, 8, 1, 13, 2))
     cases.append(realistic_case("smallest_two", 109, 8, 2, 12, 1))
     cases.append(realistic_case("config", 110, 16, 2, 12, 2))
-    cases.append(realistic_case("shallow", 115, 16, 1, 1, 33))
+    cases.append(realistic_case("shallow", 115, 16, 1, 1, 130))
     cases.append(realistic_case("shallow_two", 116, 8, 3, 2, 3))
     cases.append(ties_case("arith_ties", 111))
     cases.append(subnormal_case("arith_subnormal", 112))
     cases.append(special_case("arith_special", 113))
+    cases.append(small_case("arith_small", 117))
+    cases.append(probe_case("arith_probe"))
     cases.append(realistic_case("dependent", 114, 16, 1, 8, 3, dependent=True))
     cases.append(random_case("random_1", 201, force=(8, 25, 3)))
     cases.append(random_case("random_2", 202))
@@ -310,7 +376,9 @@ def main():
         if case.name.startswith("arith_"):
             needed = {"arith_ties": ["ties", "ties_to_even_down"],
                       "arith_subnormal": ["subnormal", "negative_zero"],
-                      "arith_special": ["overflow", "nan", "infinite", "special_inputs"]}[case.name]
+                      "arith_special": ["overflow", "nan", "infinite", "special_inputs"],
+                      "arith_small": ["subnormal", "rounded"],
+                      "arith_probe": ["ties", "ties_to_even_down"]}[case.name]
             for key in needed:
                 assert case.stats[key] > 0, (case.name, key)
     print("total %d bytes" % total)
