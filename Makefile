@@ -130,3 +130,4 @@ clean:
 include checks/checks.mk
 include tools/scan_sim.mk
 include tools/equivalence.mk
+include tools/bench.mk
