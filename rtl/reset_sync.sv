@@ -7,6 +7,7 @@ module reset_sync (
 
   logic stage1_n;
   logic stage2_n;
+  logic functional;
 
   // assertion and release both pass two flops, so the raw reset reaches only the first stage
   always_ff @(posedge clk) begin
@@ -14,7 +15,19 @@ module reset_sync (
     stage2_n <= stage1_n;
   end
 
-  // scan tests drive the reset straight from the pin
-  assign rst_out_n = test_mode ? rst_in_n : stage2_n;
+  // scan tests drive the reset straight from the pin. The bypass is built from kit cells because a
+  // synthesized mux adds a consensus term that keeps an arc from the raw reset into every reset.
+  INVx1_ASAP7_75t_R u_functional (
+    .A(test_mode),
+    .Y(functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_in_n),
+    .B1(functional),
+    .B2(stage2_n),
+    .Y(rst_out_n)
+  );
 
 endmodule

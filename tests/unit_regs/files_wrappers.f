@@ -5,5 +5,5 @@ rtl/clock_gate.sv
 sim/fakeram_256x128.sv
 sim/fakeram_256x64.sv
 sim/fakeram7_64x256.sv
-sim/icg_cells.sv
+sim/kit_cells.sv
 tests/unit_regs/tb_wrappers.sv

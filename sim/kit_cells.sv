@@ -17,3 +17,24 @@ module ICGx2_ASAP7_75t_R (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+module AO22x1_ASAP7_75t_R (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
+
+module INVx1_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
