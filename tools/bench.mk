@@ -4,7 +4,7 @@ BENCH_LANES ?= 1 3
 BENCH_LANES_RUNS ?= arith freeze gaps config random:1 random:3
 BENCH_LANES_DIR ?= build/bench_lanes
 BENCH_LANES_THREADS ?= 1
-BENCH_MACRO_MODELS := sim/fakeram_256x128.sv sim/fakeram_256x64.sv sim/fakeram7_64x256.sv sim/icg_cells.sv
+BENCH_MACRO_MODELS := sim/fakeram_256x128.sv sim/fakeram_256x64.sv sim/fakeram7_64x256.sv sim/kit_cells.sv
 BENCH_PERIOD_NS := $(call design_field,[str(d['clocks'][0]['period_ns'])])
 
 # The workload run is left out, since its rate floor belongs to the planned lane count and three lanes

@@ -49,7 +49,7 @@ check-reset-x: check-reset-x-rtl check-reset-x-netlist
 check-reset-x-rtl: $(RESET_X_BENCH)
 	rm -rf $(RESET_X_DIR)/rtl
 	mkdir -p $(RESET_X_DIR)/rtl
-	printf '%s\n' $(abspath $(RESET_X_RTL) $(RESET_X_MACROS) sim/icg_cells.sv checks/reset_x_tb.sv) \
+	printf '%s\n' $(abspath $(RESET_X_RTL) $(RESET_X_MACROS) sim/kit_cells.sv checks/reset_x_tb.sv) \
 	  > $(RESET_X_DIR)/rtl/files.f
 	$(call reset_x_runs,$(RESET_X_DIR)/rtl,--timescale 1ns/1ps,rtl)
 
@@ -70,7 +70,7 @@ check-reset-x-netlist: $(RESET_X_NETLIST) $(RESET_X_BENCH)
 check-reset-x-fail: tests/cases/reset_x_frozen.sv $(RESET_X_BENCH)
 	rm -rf $(RESET_X_DIR)/frozen
 	mkdir -p $(RESET_X_DIR)/frozen
-	printf '%s\n' $(abspath tests/cases/reset_x_frozen.sv rtl/clock_gate.sv rtl/reset_sync.sv sim/icg_cells.sv \
+	printf '%s\n' $(abspath tests/cases/reset_x_frozen.sv rtl/clock_gate.sv rtl/reset_sync.sv sim/kit_cells.sv \
 	  checks/reset_x_tb.sv) > $(RESET_X_DIR)/frozen/files.f
 	( $(call reset_x_runs,$(RESET_X_DIR)/frozen,--timescale 1ns/1ps,frozen) ) > $(RESET_X_DIR)/frozen/verdicts.log; \
 	grep '^PASS\|^FAIL' $(RESET_X_DIR)/frozen/verdicts.log; \
