@@ -580,7 +580,11 @@ module update_unit #(
   end
 
   // write-back words: velocity, sxx, syy, szz, syz, sxz, sxy
-  localparam int WORDS = 7;
+  // Three lanes keep vx, vy and vz in words of their own. Their slot leaves the
+  // velocity macro few free cycles, so a velocity word can still wait for its
+  // write when the next velocity result of the group arrives.
+  localparam int VELOCITY_WORDS = (LANES == 3) ? 3 : 1;
+  localparam int WORDS = VELOCITY_WORDS + 6;
 
   logic [WORDS-1:0][127:0] word;
   logic [WORDS-1:0]        word_pending;
@@ -594,44 +598,62 @@ module update_unit #(
   logic [WORDS-1:0][2:0]   word_cell;
   logic [WORDS-1:0][15:0]  word_value;
 
-  assign word_valid[0] = velocity_out_valid;
-  assign word_field[0] = {2'd0, velocity_out_tag[4:3]};
-  assign word_frame[0] = velocity_out_tag[6:5];
-  assign word_stress[0] = 1'b0;
-  assign word_cell[0] = velocity_out_tag[2:0];
-  assign word_value[0] = velocity_out;
+  for (genvar n = 0; n < VELOCITY_WORDS; n++) begin : g_velocity_word
+    if (VELOCITY_WORDS == 1) begin : g_shared
+      assign word_valid[n] = velocity_out_valid;
+    end else begin : g_own
+      assign word_valid[n] = velocity_out_valid & (velocity_out_tag[4:3] == 2'(n));
+    end
+    assign word_field[n] = {2'd0, velocity_out_tag[4:3]};
+    assign word_frame[n] = velocity_out_tag[6:5];
+    assign word_stress[n] = 1'b0;
+    assign word_cell[n] = velocity_out_tag[2:0];
+    assign word_value[n] = velocity_out;
+  end
 
   for (genvar n = 0; n < 3; n++) begin : g_stress_word
-    assign word_valid[1+n] = normal_out_valid & (normal_out_tag[4:3] == 2'(n));
-    assign word_field[1+n] = 4'(3 + n);
-    assign word_frame[1+n] = normal_out_tag[6:5];
-    assign word_stress[1+n] = 1'b1;
-    assign word_cell[1+n] = normal_out_tag[2:0];
-    assign word_value[1+n] = normal_out;
-    assign word_valid[4+n] = shear_out_valid & (shear_out_tag[4:3] == 2'(n));
-    assign word_field[4+n] = 4'(6 + n);
-    assign word_frame[4+n] = shear_out_tag[6:5];
-    assign word_stress[4+n] = 1'b1;
-    assign word_cell[4+n] = shear_out_tag[2:0];
-    assign word_value[4+n] = shear_out;
+    assign word_valid[VELOCITY_WORDS+n] = normal_out_valid & (normal_out_tag[4:3] == 2'(n));
+    assign word_field[VELOCITY_WORDS+n] = 4'(3 + n);
+    assign word_frame[VELOCITY_WORDS+n] = normal_out_tag[6:5];
+    assign word_stress[VELOCITY_WORDS+n] = 1'b1;
+    assign word_cell[VELOCITY_WORDS+n] = normal_out_tag[2:0];
+    assign word_value[VELOCITY_WORDS+n] = normal_out;
+    assign word_valid[VELOCITY_WORDS+3+n] = shear_out_valid & (shear_out_tag[4:3] == 2'(n));
+    assign word_field[VELOCITY_WORDS+3+n] = 4'(6 + n);
+    assign word_frame[VELOCITY_WORDS+3+n] = shear_out_tag[6:5];
+    assign word_stress[VELOCITY_WORDS+3+n] = 1'b1;
+    assign word_cell[VELOCITY_WORDS+3+n] = shear_out_tag[2:0];
+    assign word_value[VELOCITY_WORDS+3+n] = shear_out;
   end
 
   // the vz word completes the velocity group
   logic velocity_word_last;
 
-  always_ff @(posedge clk) begin
-    if (word_done[0]) begin
-      velocity_word_last <= word_field[0] == 4'd2;
+  if (VELOCITY_WORDS == 1) begin : g_last_shared
+    always_ff @(posedge clk) begin
+      if (word_done[0]) begin
+        velocity_word_last <= word_field[0] == 4'd2;
+      end
     end
+  end else begin : g_last_own
+    assign velocity_word_last = 1'b1;
   end
 
   // write arbitration, fixed priority
+  // Three lanes serve the words in the order in which their results complete
+  // (vx, vy, sxz, sxx, syy, szz, vz, sxy, syz). In word order a shear word that
+  // waits for a free stress cycle holds the velocity words back, and the write
+  // path falls behind the slot.
+  localparam int COMPLETION_ORDER [9] = '{0, 1, 7, 3, 4, 5, 2, 8, 6};
+
   logic [WORDS-1:0] word_grant;
   logic             word_any;
 
   always_comb begin
+    int n;
     word_grant = '0;
-    for (int n = WORDS - 1; n >= 0; n--) begin
+    for (int rank = WORDS - 1; rank >= 0; rank--) begin
+      n = (LANES == 3) ? COMPLETION_ORDER[rank] : rank;
       if (word_pending[n]) begin
         word_grant = WORDS'(1) << n;
       end
@@ -672,7 +694,7 @@ module update_unit #(
         wb_slot <= word_slot[n];
         wb_address <= word_address[n];
         wb_data <= word[n];
-        wb_velocity_last <= (n == 0) & velocity_word_last;
+        wb_velocity_last <= (n == VELOCITY_WORDS - 1) & velocity_word_last;
       end
     end
   end
