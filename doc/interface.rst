@@ -37,8 +37,10 @@ port                       dir    clock       function
 ``scan_out[15:0]``         out    clk         scan chain outputs
 =========================  =====  ==========  ===============================================
 
-``scan_en`` and ``test_mode`` must be low in functional operation. Until the
-scan chains are stitched in the layout, ``scan_out`` is driven low.
+``scan_en`` and ``test_mode`` must be low in functional operation. The RTL
+drives ``scan_out`` low, and once the scan chains are stitched in the layout
+each bit shows the last flop of its chain. In functional operation its value
+has no meaning, but it is never unknown after reset.
 
 Brick and stream order
 ----------------------

@@ -494,8 +494,8 @@ module ewt_tile_tb;
         if ($isunknown({plane_in_tready, plane_out_tvalid})) begin
           fail("unknown handshake output after reset");
         end
-        if (scan_out !== 16'd0) begin
-          fail($sformatf("scan_out %h in functional mode", scan_out));
+        if ($isunknown(scan_out)) begin
+          fail($sformatf("scan_out %h unknown in functional mode", scan_out));
         end
       end
     end
