@@ -5,7 +5,7 @@ EQUIVALENCE_WALL_S ?= 3600
 
 # the checker refuses paths through links and inputs in its working folder
 EQUIVALENCE_DIR = $(realpath $(BUILD_DIR))/equivalence
-EQUIVALENCE_LIBS = $(filter-out $(foreach macro,$(MACROS),$(KIT_LIB)/$(macro).lib),$(SYNTH_LIBS))
+EQUIVALENCE_LIBS = $(SYNTH_LIBS)
 SCAN_OUTPUTS := scan_out
 
 .PHONY: equivalence
