@@ -121,7 +121,7 @@ early-def: $(RESULTS_DIR)/3_place.odb
 # layout picture for the README, drawn by OpenROAD's viewer from the final DEF
 picture: $(RESULTS_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS_DIR)/6_final.def \
-	PICTURE_FILE=$(abspath runs/layout.png) PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_WIDTH=1200 PICTURE_POWER=false \
+	PICTURE_FILE=$(abspath runs/layout.png) PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" PICTURE_WIDTH=600 PICTURE_POWER=false \
 	openroad -no_init -exit -gui flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail $(LOG_DIR)/picture.log; exit 1; }
 
 clean:

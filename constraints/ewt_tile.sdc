@@ -109,8 +109,8 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # resets
 if {$mode eq "func"} {
-  # both resets are asserted asynchronously and released through a two-flop
-  # reset synchronizer, so they are bounded to one core period without hold.
+  # both resets are asynchronous inputs, each taken by two flops of its own
+  # domain, so they are bounded to one core period and have no hold check.
   set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
   set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 }

@@ -15,11 +15,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_clock_figures 4_cts
 
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
-repair_design
+repair_timing -setup -setup_margin $setup_margin
 join_fences
 detailed_placement
 check_placement -verbose

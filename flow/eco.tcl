@@ -38,6 +38,7 @@ if {$clean} {
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_cells
+  repair_timing -setup -setup_margin $setup_margin
   join_fences
   detailed_placement
 

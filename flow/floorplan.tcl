@@ -132,10 +132,10 @@ proc port_names {pattern} {
 # stream ports on the notch edges, valid and ready in the middle of their data
 set plane_in [concat [lrange [port_names plane_in_tdata*] 0 31] [port_names plane_in_tvalid] \
   [port_names plane_in_tready] [port_names plane_in_tlast] [lrange [port_names plane_in_tdata*] 32 end]]
-spread_pins $plane_in $pin_layer_across_vertical_edge [expr {$half + 4.0}] [expr {$north_bottom - 4.0}] $half 0
+spread_pins $plane_in $pin_layer_across_vertical_edge [expr {$half + $pin_corner_clearance}] [expr {$north_bottom - 4.0}] $half 0
 set plane_out [concat [lrange [port_names plane_out_tdata*] 0 31] [port_names plane_out_tvalid] \
   [port_names plane_out_tready] [port_names plane_out_tlast] [lrange [port_names plane_out_tdata*] 32 end]]
-spread_pins $plane_out $pin_layer_across_horizontal_edge [expr {$half + 4.0}] [expr {$side - 4.0}] $half 1
+spread_pins $plane_out $pin_layer_across_horizontal_edge [expr {$half + $pin_corner_clearance}] [expr {$side - 4.0}] $half 1
 
 # register port, scan, clocks and resets in the southwest gap
 set south_gap_end [expr {[[[$block findInst [dict get $windows [lindex $south_banks 0] 0]] getBBox] xMin] / 1000.0}]

@@ -11,7 +11,7 @@ set half [expr {[$die xMax] / 2.0 / $dbu}]
 set edge [expr {$half - $core_margin}]
 set channels [dict create]
 set south_top 0.0
-set north_bottom $half
+set north_bottom [expr {[$die yMax] / double($dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $window_master} continue
   regexp $window_pattern [string map {\\ {}} [$inst getName]] -> bank macro
@@ -56,11 +56,31 @@ set clearance $mouth_clearance
 create_blockage -soft -region [list $core_margin $south_top [expr {$half * 2 - $core_margin}] [expr {$south_top + $clearance}]]
 create_blockage -soft -region [list $core_margin [expr {$north_bottom - $clearance}] $edge $north_bottom]
 
-# the alignment network and the lanes hug the inner corner of the L, which is also the centroid of the bank channels
-set floor [expr {$south_top + $clearance}]
-add_region hub INCLUSIVE [list \
-  [list [expr {$half - $hub_west}] $floor [expr {$half + $hub_east}] $edge] \
-  [list [expr {$half - $hub_west}] $edge $edge [expr {$half + $hub_north}]]] $hub_units
+# the write data copies of each bank row sit beyond the clearance, in the middle of their row's channel mouths
+proc mouth_span {banks} {
+  set centres {}
+  foreach bank $banks {
+    lappend centres [expr {([lindex [dict get $::channels $bank 0] 2] + [lindex [dict get $::channels $bank 1] 0]) / 2.0}]
+  }
+  list [tcl::mathfunc::min {*}$centres] [tcl::mathfunc::max {*}$centres]
+}
+set depth $write_copy_depth
+lassign [mouth_span $south_banks] west east
+set middle [expr {($west + $east) / 2.0}]
+add_region "g_row\[0\]" INCLUSIVE [list [list [expr {$middle - $write_copy_reach}] [expr {$south_top + $clearance}] \
+  [expr {$middle + $write_copy_reach}] [expr {$south_top + $clearance + $depth}]]] [list "g_row\[0\]."]
+lassign [mouth_span $north_banks] west east
+set middle [expr {($west + $east) / 2.0}]
+add_region "g_row\[1\]" INCLUSIVE [list [list [expr {$middle - $write_copy_reach}] [expr {$north_bottom - $clearance - $depth}] \
+  [expr {$middle + $write_copy_reach}] [expr {$north_bottom - $clearance}]]] [list "g_row\[1\]."]
+
+# the sequencer sits at the inner corner of the L, in the middle of the banks whose addresses it drives
+set floor [expr {$south_top + $clearance + $corner_mouth_gap}]
+if {[llength $corner_units]} {
+  add_region corner INCLUSIVE [list \
+    [list [expr {$half - $corner_west}] $floor [expr {$half + $corner_east}] $edge] \
+    [list [expr {$half - $corner_west}] $edge $edge [expr {$half + $corner_north}]]] $corner_units
+}
 
 # first pass places by wire length, so that scan can be stitched by location
 global_placement -density $place_density

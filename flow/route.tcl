@@ -12,6 +12,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+repair_timing -setup -setup_margin $setup_margin
 join_fences
 detailed_placement
 check_placement -verbose
@@ -22,8 +23,19 @@ report_stage 5_global_route
 # fillers before detailed routing, so that decaps see no wires
 filler_placement $filler_cells
 global_connect
-detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
+# a further call goes on from the standing wires where the first left markers
+proc route_markers {} {
+  set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set count [regexp -all {violation type} [read $file]]
+  close $file
+  return $count
+}
+set bottom [lindex [split $signal_layers -] 0]
+set top [lindex [split $signal_layers -] 1]
+detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 0
+for {set call 1} {$call < $route_calls && [route_markers] > 0} {incr call} {
+  detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 0
+}
 check_placement -verbose
 check_routed_nets
 check_macros

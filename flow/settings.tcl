@@ -18,7 +18,7 @@ foreach flavor {R L SL} {
 set physical_only_cells [concat $filler_cells $tap_master]
 
 # floorplan
-set die_side 289.44
+set die_side 293.76
 set target_utilization 0.62
 set core_margin 2.16
 set macro_halo 1.08
@@ -33,13 +33,14 @@ set tap_distance 25
 set pin_layer_across_vertical_edge M4
 set pin_layer_across_horizontal_edge M5
 set pin_length 0.24
+set pin_corner_clearance 10.0
 
 # the router takes the notch for an obstruction, so pins on its edges stand back by more than the end-of-line spacing
 set pin_setback 0.1
 
 # power grid
 set rail_width 0.018
-set strap_m5 {0.12 0.072 5.4 0.300}
+set strap_m5 {0.216 0.072 2.7 0.300}
 set strap_m6 {0.288 0.096 5.4 0.513}
 set mesh_width 1.6
 set mesh_pitch 21.6
@@ -50,13 +51,16 @@ set cut_pitch_m8_m9 0.114
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.55
-set hub_units {u_align. g_lane}
+set corner_units {u_ctrl.}
+set write_copy_reach 40
+set write_copy_depth 12
 set mouth_clearance 6.48
 set buffer_masters {^(BUF|INV|HB|CKINV)}
 set port_buffer BUFx4f_ASAP7_75t_R
-set hub_west 66
-set hub_east 74
-set hub_north 39
+set corner_west 40
+set corner_east 30
+set corner_north 30
+set corner_mouth_gap 8
 set setup_margin 0
 set hold_margin 5
 
@@ -72,6 +76,7 @@ set clock_cluster_diameter 25
 
 # routing
 set route_adjustments {M2 0.5 M3 0.3 M4-M7 0.2}
+set route_calls 3
 
 # views
 set supply_voltage 0.63

@@ -121,7 +121,8 @@ proc report_stage {name} {
 }
 
 # Buffers that repair and the clock tree add belong to no group, so a legalizer would push those of a fence
-# outside it. A run of new buffers and inverters joins a fence when every other cell it touches is of that fence.
+# outside it. A new buffer or inverter joins a fence when everything that it drives, through further new
+# buffers, lies in that fence.
 proc fence_of {inst} {
   set group [$inst getGroup]
   if {$group ne "NULL"} {
@@ -136,40 +137,43 @@ proc fence_of {inst} {
   return outside
 }
 
-proc join_fences {} {
-  set block [ord::get_db_block]
-  set free [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
-    if {[regexp $::buffer_masters [[$inst getMaster] getName]]} { dict set free [$inst getName] $inst }
-  }
-  set joined 0
-  set seen [dict create]
-  dict for {name inst} $free {
-    if {[dict exists $seen $name]} continue
-    set run [list $inst]
-    set fences [dict create]
-    dict set seen $name 1
-    for {set index 0} {$index < [llength $run]} {incr index} {
-      foreach iterm [[lindex $run $index] getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        foreach other [$net getITerms] {
-          set neighbour [$other getInst]
-          set neighbour_name [$neighbour getName]
-          if {[dict exists $free $neighbour_name]} {
-            if {![dict exists $seen $neighbour_name]} { dict set seen $neighbour_name 1; lappend run $neighbour }
-          } else {
-            dict set fences [fence_of $neighbour] 1
-          }
-        }
-        if {[llength [$net getBTerms]]} { dict set fences outside 1 }
+proc driven_fences {inst} {
+  global fence_memo
+  set name [$inst getName]
+  if {[info exists fence_memo($name)]} { return $fence_memo($name) }
+  set fence_memo($name) outside
+  set fences {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { lappend fences outside }
+    foreach other [$net getITerms] {
+      if {[$other getIoType] ne "INPUT"} continue
+      set load [$other getInst]
+      if {[$load getGroup] eq "NULL" && ![$load isFixed] && [regexp $::buffer_masters [[$load getMaster] getName]]} {
+        lappend fences {*}[driven_fences $load]
+      } else {
+        lappend fences [fence_of $load]
       }
     }
-    set fence [lindex [dict keys $fences] 0]
-    if {[dict size $fences] == 1 && $fence ne "outside"} {
-      set group [$block findGroup $fence]
-      foreach cell $run { $group addInst $cell; incr joined }
+  }
+  set fence_memo($name) [lsort -unique $fences]
+  return $fence_memo($name)
+}
+
+proc join_fences {} {
+  global fence_memo
+  array unset fence_memo
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+    if {![regexp $::buffer_masters [[$inst getMaster] getName]]} continue
+    set fences [driven_fences $inst]
+    if {[llength $fences] == 1 && [lindex $fences 0] ne "outside"} {
+      [$block findGroup [lindex $fences 0]] addInst $inst
+      incr joined
     }
   }
   puts "fences: $joined new cells joined their fence"

@@ -136,22 +136,66 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend lengths [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
 }
 
-# register port flops head chain 0, the rest of each chain is a strip of
-# core flops, taken from west to east
+# each chain begins and ends on a core flop next to its own scan ports, so
+# that the port paths stay short and the long hops run between flops, which
+# have the whole period
+proc port_center {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc take_nearest {pool_name port {no_first_stage 0}} {
+  upvar $pool_name pool
+  lassign [port_center $port] px py
+  set best -1
+  set distance 0
+  set index 0
+  foreach flop $pool {
+    lassign $flop inst x y
+    set length [expr {abs($x - $px) + abs($y - $py)}]
+    if {($best < 0 || $length < $distance) && !($no_first_stage && [first_stage [$inst getName]])} {
+      set best $index
+      set distance $length
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "scan stitch: no flop left for $port"
+  }
+  set flop [lindex [lindex $pool $best] 0]
+  set pool [lreplace $pool $best $best]
+  return $flop
+}
+if {[llength $register_flops] > [lindex $lengths 0] - 1} {
+  error "scan stitch: [llength $register_flops] reg_clk flops do not fit on chain 0"
+}
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {$chain > 0 || ![llength $register_flops]} {
+    lappend heads [take_nearest core_flops "scan_in\[$chain\]"]
+  } else {
+    lappend heads {}
+  }
+  lappend tails [take_nearest core_flops "scan_out\[$chain\]" 1]
+}
+
+# register port flops follow the head of chain 0, the rest of each chain is a
+# strip of core flops, taken from west to east
 set order [u_path $register_flops]
 set core_flops [lsort -integer -index 1 $core_flops]
 set taken 0
 set members {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set need [lindex $lengths $chain]
-  set head [lrange $order 0 [expr {$need - 1}]]
+  set head [lindex $heads $chain]
+  set need [expr {[lindex $lengths $chain] - [llength $head] - 1}]
+  set register_part [lrange $order 0 [expr {$need - 1}]]
   set order [lrange $order $need end]
-  set count [expr {$need - [llength $head]}]
+  set count [expr {$need - [llength $register_part]}]
   set strip [lrange $core_flops $taken [expr {$taken + $count - 1}]]
   incr taken $count
-  lappend members [concat $head [u_path $strip]]
+  lappend members [concat $head $register_part [u_path $strip] [list [lindex $tails $chain]]]
 }
-if {[llength $order] || $taken != [llength [dict get $domains clk]]} {
+if {[llength $order] || $taken != [llength $core_flops]} {
   error "scan stitch: flops left over after cutting the chains"
 }
 

@@ -20,9 +20,6 @@ if {$scan_enable eq "NULL"} {
 }
 set scan_enable_net [$scan_enable getNet]
 
-# the reset synchronizers keep their asynchronous flops
-set unscanned {DFFASRHQNx1_ASAP7_75t_*}
-
 # swap by hand, since the scan flop has more pins than its plain twin
 set swapped 0
 set left {}
@@ -104,10 +101,7 @@ foreach inst [$block getInsts] {
 puts "scan swap: $swapped flops swapped to their scan twins"
 puts "scan swap: $gates clock gates given scan_en as test enable"
 dict for {master count} $left {
-  puts "scan swap: $count $master left unscanned"
-  if {![string match $unscanned $master]} {
-    error "scan swap: $master has no scan twin"
-  }
+  error "scan swap: $count flops of $master have no scan twin"
 }
 if {$swapped == 0} {
   error "scan swap: no flop to swap"

@@ -35,7 +35,7 @@ model = ["sim/fakeram7_64x256.sv"]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, released through a two-flop reset synchronizer in each domain"
+reason = "asynchronous reset inputs, each taken by a two-flop synchronizer of its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -44,8 +44,8 @@ reason = "request and acknowledge toggles of the register port handshake"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset.stage2_n", "u_reg_reset.stage2_n", "u_reg_port.core_reset_sync.stage2", "u_reg_port.register_reset_sync.stage2"]
-reason = "each domain's synchronized reset and its echo, seen by the other domain through two flops"
+from = ["u_reset.stage2_n", "u_reg_reset.stage2_n"]
+reason = "each domain's synchronized reset, seen by the other domain through two flops"
 
 [[crossing]]
 scheme = "qualified"
