@@ -131,3 +131,11 @@ include checks/checks.mk
 include tools/scan_sim.mk
 include tools/equivalence.mk
 include tools/bench.mk
+include checks/own.mk
+include tools/own_checks.mk
+
+# the whole design from a clean build, then the sign-off command and the project's own checks
+signoff: views
+	signoff run signoff/$(DESIGN_NAME).toml
+	$(MAKE) check-own
+.PHONY: signoff
