@@ -3,4 +3,4 @@ CHECK_NETLIST ?= build/ewt_tile/synth/synth.v
 
 .PHONY: check-floorplan
 check-floorplan: $(CHECK_DEF) $(CHECK_NETLIST)
-	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_NETLIST) openroad -no_splash -threads 2 -exit checks/floorplan.tcl
+	FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_NETLIST) openroad -no_splash -threads 2 -exit checks/floorplan.tcl

@@ -136,9 +136,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend lengths [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
 }
 
-# each chain begins and ends on a core flop next to its own scan ports, so
-# that the port paths stay short and the long hops run between flops, which
-# have the whole period
+# each chain begins and ends on a flop next to its own scan ports, so that the
+# port paths stay short and the long hops run between flops, which have the
+# whole period; chain 0 begins on the register port flops
 proc port_center {name} {
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -179,8 +179,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend tails [take_nearest core_flops "scan_out\[$chain\]" 1]
 }
 
-# register port flops follow the head of chain 0, the rest of each chain is a
-# strip of core flops, taken from west to east
+# between its ends each chain is a strip of core flops, taken from west to east
 set order [u_path $register_flops]
 set core_flops [lsort -integer -index 1 $core_flops]
 set taken 0
