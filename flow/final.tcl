@@ -1,6 +1,7 @@
 source flow/setup.tcl
 load_stage $::env(FINAL_FROM)
-read_constraints 1
+# reports and the hand-off constraints are those of functional mode
+read_constraints 1 0
 
 # parasitics from the routed metal, one rule set for both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -82,6 +82,12 @@ if {[llength $corner_units]} {
     [list [expr {$half - $corner_west}] $edge $edge [expr {$half + $corner_north}]]] $corner_units
 }
 
+# the alignment network is a crossbar with more pins for its area than the rest, so its cells keep free sites
+# beside them for pin access; packed like the rest it left thousands of router markers
+foreach unit $padded_units {
+  set_placement_padding -instances [get_cells $unit*] -left $padding_sites -right $padding_sites
+}
+
 # first pass places by wire length, so that scan can be stitched by location
 global_placement -density $place_density
 run_hook POST_GLOBAL_PLACE_TCL

@@ -55,12 +55,15 @@ set corner_units {u_ctrl.}
 set write_copy_reach 40
 set write_copy_depth 12
 set mouth_clearance 6.48
+set padded_units {u_align.}
+set padding_sites 1
 set buffer_masters {^(BUF|INV|HB|CKINV)}
 set port_buffer BUFx4f_ASAP7_75t_R
 set corner_west 40
 set corner_east 30
 set corner_north 30
-set corner_mouth_gap 8
+# the corner region begins above the south write copies, since cells where two regions overlap fail legality
+set corner_mouth_gap 12
 set setup_margin 0
 set hold_margin 5
 

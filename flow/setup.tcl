@@ -35,10 +35,13 @@ proc load_stage {name} {
 }
 
 # once the tree is built the SDC counts port delays from the mean clock arrival
-proc read_constraints {{tree_built 0}} {
+proc read_constraints {{tree_built 0} {test_free 1}} {
   set ::clock_tree_built $tree_built
   read_sdc $::env(SDC_FILE)
   if {$tree_built} { set_propagated_clock [all_clocks] }
+  # The layout works in functional mode with the test controls left free, so that the scan enable gets a
+  # buffer tree and the shift paths get hold repair. Sign-off holds them in each mode.
+  if {$test_free} { unset_case_analysis [get_ports {scan_en test_mode}] }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
