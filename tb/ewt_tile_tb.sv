@@ -1027,6 +1027,10 @@ module ewt_tile_tb;
 
   task automatic test_gaps();
     int lengths[4] = '{150, 400, 1000, 260};
+    int pauses[3] = '{1500, 1650, 1750};
+    logic [31:0] status;
+    int base;
+    longint deadline;
     load_case("gaps");
     for (int b = 0; b < 19; b++) begin
       gap_beat.push_back(((2 * b) % case_groups + case_groups * (1 + (b * 11) / 19)) * 19 + b);
@@ -1048,6 +1052,28 @@ module ewt_tile_tb;
     ready_withhold = 10;
     run_case("shallow_two", 3, 60000);
     run_case("shallow", 0, 400000);
+
+    // one-plane passes, each started well after the last beat of the one before, so that the
+    // tile runs short of planes between passes without going idle
+    send_withhold = 0;
+    ready_mode = READY_ALWAYS;
+    foreach (pauses[k]) begin
+      base = completed;
+      for (int p = 0; p < 8; p++) begin
+        start_pass(p, 1);
+        deadline = cycle + 20000;
+        while (remaining_in != 0 && cycle < deadline) begin
+          @(negedge clk);
+        end
+        if (remaining_in != 0) begin
+          fail($sformatf("one-plane pass %0d not taken after 20000 cycles", p));
+          stop_failed();
+        end
+        wait_cycles(pauses[k]);
+      end
+      wait_completed(base + 8, 40000, $sformatf("one-plane passes %0d cycles apart", pauses[k]));
+      check_status("one-plane passes", status);
+    end
   endtask
 
   task automatic test_config();
@@ -1349,6 +1375,27 @@ module ewt_tile_tb;
     sender_clear();
   endtask
 
+  // a start acknowledged before reg_rst_n falls starts exactly one pass
+  task automatic start_before_port_reset(input int requests_before, input string what);
+    logic [31:0] value;
+    logic [31:0] status;
+    ready_mode = READY_LOW;
+    pulse_reset(1'b0, 1'b1);
+    for (int r = 0; r < requests_before; r++) begin
+      reg_read(ADDR_ID, value);
+    end
+    start_pass(0, 1);
+    wait_reg_cycles(2);
+    pulse_reset(1'b0, 1'b1);
+    check_status(what, status);
+    if (!status[BIT_RUNNING] || status[BIT_QUEUED]) begin
+      fail($sformatf("%s: STATUS %h, expected one running pass", what, status));
+    end
+    ready_mode = READY_RANDOM;
+    wait_completed(completed + 1, 60000, what);
+    check_status(what, status);
+  endtask
+
   task automatic test_reset();
     logic [31:0] value;
     bit acknowledged;
@@ -1358,6 +1405,11 @@ module ewt_tile_tb;
 
     reset_in_traffic(1'b1, 1'b0, 200, "rst_n in traffic");
     reset_in_traffic(1'b0, 1'b1, 300, "reg_rst_n in traffic");
+
+    // the start as the first and as the second request after a reset, so that it meets both
+    // phases of the request toggle
+    start_before_port_reset(0, "start as the first request before reg_rst_n");
+    start_before_port_reset(1, "start as the second request before reg_rst_n");
     reset_in_traffic(1'b1, 1'b1, 500, "both resets in traffic");
     reset_in_traffic(1'b1, 1'b0, 5, "rst_n early in a pass");
 
