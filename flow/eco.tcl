@@ -4,9 +4,33 @@ read_constraints 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# The corner guide begins inside the south write-copy region, and a grouped cell where two regions overlap
+# fails the legality check. Both are guides, so cells placed in an overlap leave their group.
+set released 0
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  set others {}
+  foreach other [$block getRegions] {
+    if {$other ne $region} { lappend others {*}[$other getBoundaries] }
+  }
+  foreach inst [$group getInsts] {
+    set box [$inst getBBox]
+    foreach other $others {
+      if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+        $group removeInst $inst
+        incr released
+        break
+      }
+    }
+  }
+}
+puts "eco: $released cells in overlapping regions left their group"
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_route.spef
 read_spef $results/5_route.spef
+# port budgets count from the mean clock arrival, so the constraints are read again on extracted parasitics
+read_constraints 1
 report_stage 5_route_extracted
 
 proc net_pins {} {

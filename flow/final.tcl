@@ -7,6 +7,7 @@ read_constraints 1 0
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
+read_constraints 1 0
 report_stage 6_final
 report_clock_figures 6_final
 report_clock_min_period -include_port_paths >> $reports/6_final.rpt

@@ -62,8 +62,7 @@ set port_buffer BUFx4f_ASAP7_75t_R
 set corner_west 40
 set corner_east 30
 set corner_north 30
-# the corner region begins above the south write copies, since cells where two regions overlap fail legality
-set corner_mouth_gap 12
+set corner_mouth_gap 8
 set setup_margin 0
 set hold_margin 5
 

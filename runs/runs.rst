@@ -8,15 +8,21 @@ step on. Overflow counts the global router's gcell edges over the adjusted
 capacity. Area is the standard-cell area of the synthesized netlist. All
 figures rest on the typical-only macro models and are estimates.
 
-=====  =========  ==========  =========  ========  =====  ========  ====  ======  =======  ================
-run    LANES      side (um)   reached    WNS       TNS    hold WNS  DRC   overfl  area     record
-=====  =========  ==========  =========  ========  =====  ========  ====  ======  =======  ================
-1      2 (mux)    302.40      routing    -450.6    .      +5.9      .     fail    15,600   R03
-2      1 (mux)    289.44      routing    -450.6    .      +5.9      0     12,076  12,600   R03
-3      1          289.44      routing    -147.9    .      -36.3     0     .       10,730   R04, R05
-4      1          289.44      extracted  +7.1      0      +6.5      0     2,906   10,730   R04, R05
-5      2          293.76      final      -4.0      -4.0   +7.0      0     .       13,218   this table
-=====  =========  ==========  =========  ========  =====  ========  ====  ======  =======  ================
+===  =======  =========  =========  ======  =====  ========  =====  ======  ======  ==========
+run  LANES    side (um)  reached    WNS     TNS    hold WNS  DRC    overfl  area    record
+===  =======  =========  =========  ======  =====  ========  =====  ======  ======  ==========
+1    2 (mux)  302.40     routing    -450.6  .      +5.9      .      fail    15,600  R03
+2    1 (mux)  289.44     routing    -450.6  .      +5.9      0      12,076  12,600  R03
+3    1        289.44     routing    -147.9  .      -36.3     0      .       10,730  R04, R05
+4    1        289.44     extracted  +7.1    0      +6.5      0      2,906   10,730  R04, R05
+5    2        293.76     final      -4.0    -4.0   +7.0      0      .       13,218  this table
+6    2        293.76     routing    -194.9  -3196  -8.6      4,692  25,189  13,947  R07
+7    2        293.76     glob. rt.  .       .      .         .      fail    13,947  R07
+8    2        293.76     placement  .       .      .         .      .       13,947  R07
+9    2        293.76     extracted  +5.3    0      +3.4      0      23,118  13,947  R07
+===  =======  =========  =========  ======  =====  ========  =====  ======  ======  ==========
+
+Run 8 stopped in legalization. Runs 7 to 9 ran at six threads.
 
 Runs 1 and 2 carry the register-port reset path (-4.4 ns) that the RTL has
 since removed, which stopped the setup repair early. "mux" marks netlists
