@@ -20,9 +20,13 @@ run  LANES    side (um)  reached    WNS     TNS    hold WNS  DRC    overfl  area
 7    2        293.76     glob. rt.  .       .      .         .      fail    13,947  R07
 8    2        293.76     placement  .       .      .         .      .       13,947  R07
 9    2        293.76     extracted  +5.3    0      +3.4      0      23,118  13,947  R07
+10   2        293.76     routing    -145.0  -9465  -1.2      5,549  31,411  13,947  R08
+11   2        293.76     final      +5.3    0      +6.8      0      23,118  13,947  R08
 ===  =======  =========  =========  ======  =====  ========  =====  ======  ======  ==========
 
-Run 8 stopped in legalization. Runs 7 to 9 ran at six threads.
+Run 8 stopped in legalization. Runs 7 to 9 ran at six threads. Run 10 is the clean
+build of commit c2afbef, with the corner guide above the write copies; its
+shorts stopped extraction.
 
 Runs 1 and 2 carry the register-port reset path (-4.4 ns) that the RTL has
 since removed, which stopped the setup repair early. "mux" marks netlists

@@ -10,38 +10,57 @@ SRAMs and two derivative lanes.
 
 ![layout](runs/layout.png)
 
-The picture is the routed layout of run 5 (RTL of commit 20ce5c6, runs/r06_first_signoff.rst): the five
-south and three north window banks with their channels, the material SRAMs
-on the west edge, and the notch at the northeast left for the router.
+The picture is the routed layout of run 11 (commit fdbc507, runs/r08_second_signoff.rst):
+the five south and three north window banks with their channels, the
+material SRAMs on the west edge, and the notch at the northeast left for the
+router.
 
 ## Status
 
 The design is **not signed off**. The table gives each target of the
-specification against the latest measurement. Every open item stands in
-`signoff/pending` with its figure and cause.
+specification against the latest measurement, on the layout of run 11 and
+the whole sign-off run of record R08. Every open item stands in
+`signoff/pending` with its figure and cause. The figures rest on
+typical-only SRAM views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS setup | 0.714 ns, 21 ps uncertainty, 5% OCV | +2.8 ps slack (sign-off) | run 5, R06 |
-| hold at SS and FF | 8 ps uncertainty | +7.0 ps at FF, +21.3 ps at SS (sign-off) | run 5, R06 |
-| shift mode at 100 MHz | met | +314.8 ps setup, +7.0 ps hold | run 5, R06 |
-| cells | about 83,000 | 86,004 synthesized at LANES = 2 | R01, run 5 |
-| starting utilization | 62% | 61.7% of the L core, side 293.76 um | run 5 |
-| sustained rate | 98% of ideal scaled by ready duty | 124.18% (93.3% of ideal unscaled) | bench workload, commit fc56f03 |
-| bit-exact result | every beat | 12 bench runs pass | commit fc56f03 |
-| clock skew | 60 ps | 63.6 ps spread at SS (open) | run 5 |
-| SLVT share | at most 28% | 6.8% | 07:40 layout |
-| router DRC | none | 0 markers | run 5 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | R06 |
-| coverage | 90% lines and branches | 99.2% and 99.2% | R06 |
-| IR drop | 3% per rail | not judged yet (open) | . |
-| DRC deck | no error class beyond a stock block's | not judged yet (open) | . |
+| core clock, SS setup | 0.714 ns, 21 ps uncertainty, 5% OCV | +9.0 ps slack (sign-off) | run 11, R08 |
+| hold at SS, TT and FF | 8 ps uncertainty | +6.5 ps worst slack (sign-off) | run 11, R08 |
+| shift mode at 100 MHz | met | met (sign-off) | run 11, R08 |
+| cells | about 83,000 | 89,112 synthesized at LANES = 2 | R01, run 11 |
+| starting utilization | 62% | 62.2% of the L core, side 293.76 um | run 11 |
+| sustained rate | 98% of ideal scaled by ready duty | 124.18% (93.3% of ideal unscaled) | bench workload, R08 |
+| bit-exact result | every beat | 12 bench runs pass | R08 |
+| clock skew | 60 ps | 94.6 ps spread at SS, 63.2 ps at FF (open) | run 11, own check |
+| SLVT share | at most 28% | 27.25% | run 11, own check |
+| reset state | no unknown control output | passes, RTL and netlist | run 11, own check |
+| router DRC | none | 0 markers | run 11 |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | R08 |
+| coverage | 90% lines and branches | 99.2% and 99.2% | R08 |
+| IR drop | 3% per rail | passes (sign-off) | R08 |
+| DRC deck | no error class beyond a stock block's | 2 rules broken: V6 spacing in the grid's via arrays, M7 width on the notch edge (open) | R08 |
 
-Open items, each in `signoff/pending`: the scan enable buffer tree (slew),
-slew buffers outside their regions, the reset crossing on a new layout,
-gate-level simulation, power and IR on a new layout, the DRC deck and the
-clock skew. The figures rest on typical-only SRAM views and are estimates.
-LANES = 3 runs at about 90% of its ideal rate.
+Open items, each in `signoff/pending`: the deck's V6 spacing markers in
+the grid's M6 to M8 via arrays and its M7 width markers on the notch edge,
+and the clock arrival spread, whose late tail lies behind the alignment
+network's own clock gates (R08).
+
+Known weaknesses: the stream-out read request keeps no reset of its own in a
+mutant that no test catches, because a reset of the specified minimum length
+clears it through the grant. The bench's check of the index ring release
+depends on pause lengths that suit the present sequencer timing. The layout
+is close to the routing limit over the alignment network (R07). LANES = 3
+runs at about 90% of its ideal rate.
+
+## RTL freeze
+
+The RTL is frozen at commit 1cab355, the last change to `rtl/` and `sim/`,
+with LANES = 2. The outline is a square of side S = 293.76 um with its
+northeast quarter cut, from 62% starting utilization (cell area plus macro
+area over the L core), and the bounding square's area S x S = 86,294.9 um2
+is a goal of the sign-off configuration (`die_area_um2`). A later change to
+the RTL needs a reason from a report, a review finding or a failing test.
 
 ## Building
 
@@ -56,7 +75,7 @@ taken from `$FLOW_HOME/platforms/asap7`.
 | `make final` | merged GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC |
 | `make signoff` | everything from a clean checkout, then the sign-off command and the project's own checks |
-| `.ci/run` | the landing checks: bench, flow through detailed routing, early constraint checks, floorplan and scan targets, scan shift and equivalence |
+| `.ci/run` | the landing checks: bench, coverage and mutants, flow through detailed routing, early constraint checks, floorplan and scan targets, scan shift and equivalence |
 
 `build/` may be a link to a cache folder. Stages are redone when the
 content of their inputs changes.
