@@ -24,3 +24,20 @@ scan-sim: $(SCAN_NETLIST) scan/shift_tb.sv
 	status=$$?; tail -25 shift.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' shift.log; then echo "scan-sim: FAIL"; exit 1; fi
 	@echo "scan-sim: PASS"
+
+# one scan input of the stitched netlist tied low must break its chain in the same simulation
+SCAN_BROKEN_DIR ?= build/scan_sim_broken
+.PHONY: scan-sim-fail
+scan-sim-fail: $(SCAN_NETLIST) scan/shift_tb.sv
+	mkdir -p $(SCAN_BROKEN_DIR)
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_NETLIST) > $(SCAN_BROKEN_DIR)/broken.v
+	@if cmp -s $(SCAN_NETLIST) $(SCAN_BROKEN_DIR)/broken.v; then echo "scan-sim-fail: no scan input found to break"; exit 1; fi
+	@if $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(SCAN_BROKEN_DIR)/broken.v \
+	  SCAN_SIM_DIR=$(SCAN_BROKEN_DIR)/sim > $(SCAN_BROKEN_DIR)/make.log 2>&1; then \
+	  echo "scan-sim-fail: the shift simulation passed a broken chain"; exit 1; \
+	fi
+	@if grep -q 'SCAN FAIL: chain' $(SCAN_BROKEN_DIR)/sim/shift.log; then \
+	  grep -m 2 'SCAN FAIL' $(SCAN_BROKEN_DIR)/sim/shift.log; echo "scan-sim-fail: PASS, the broken chain failed as it must"; \
+	else \
+	  tail -5 $(SCAN_BROKEN_DIR)/make.log; echo "scan-sim-fail: FAIL, the simulation did not name the broken chain"; exit 1; \
+	fi
