@@ -55,8 +55,19 @@ M6 straps and the M8 mesh, whose cut pitch of 0.078 um leaves the cuts
 closer than 45 nm in one direction; a cut pitch of 0.34 by 0.08 um is the
 next step. The M7 width markers stand on the notch's vertical edge. The
 record check failed because the project had no recorded row yet, so the
-run was made again with the recording option (below). Both deck rows are
-in the pending list.
+run was made again with the recording option, which wrote the figures to
+runs/signoff.csv (1 h 31 min)::
+
+    OPEN  drc          3 of 5 items passed
+    FAIL  record       0 of 1 items passed
+      fail pending/*: nothing fails under the pending row ewt_tile:record:*: remove the row
+      note: 15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL ewt_tile (not signed off): 28 passed; failed: record; open: drc
+
+Every other check gave the same result and figures as the first run. The
+only failure left was the pending row for the record itself, which the
+list no longer carries, so the layout of run 11 stands open on the two deck
+rules alone.
 
 Own checks on run 11 (``make check-own``):
 
