@@ -23,8 +23,8 @@ the whole sign-off run of record R08. Every open item stands in
 `signoff/pending` with its figure and cause. Of the checks of the last
 whole sign-off run, 28 passed, four had nothing to judge, the deck stayed
 open, and the record check failed only on the pending row for the record
-itself, which the recorded figures in `runs/signoff.csv` have since replaced. The figures rest on
-typical-only SRAM views and are estimates.
+itself, which the recorded figures in `runs/signoff.csv` have since
+replaced. The figures rest on typical-only SRAM views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
