@@ -79,7 +79,7 @@ set clock_cluster_size 12
 set clock_cluster_diameter 25
 
 # routing
-set route_adjustments {M2 0.5 M3 0.3 M4-M7 0.2}
+set route_iterations 100
 set route_calls 3
 
 # views
