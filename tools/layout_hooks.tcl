@@ -3,3 +3,7 @@ set_opt_config -close_reachable 1
 
 # cell area is cheap in this core, so repairs may trade more of it for period
 set_opt_config -area_per_period 10
+
+# a round of the clock balancing is a trial that the layout tool keeps or takes back, wiring and parasitics too
+proc edit_round_begin {} { begin_trial }
+proc edit_round_end {keep} { end_trial [expr {$keep ? "-keep" : "-undo"}] }
