@@ -26,11 +26,14 @@ foreach group [$block getGroups] {
 }
 puts "eco: $released cells in overlapping regions left their group"
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_route.spef
-read_spef $results/5_route.spef
 # port budgets count from the mean clock arrival, so the constraints are read again on extracted parasitics
-read_constraints 1
+proc extract {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::results/5_route.spef
+  read_spef $::results/5_route.spef
+  read_constraints 1
+}
+extract
 report_stage 5_route_extracted
 
 proc net_pins {} {
@@ -47,12 +50,45 @@ proc net_pins {} {
   return $pins
 }
 
+# nets whose pins changed or moved since $before lose their wires and are routed again
+proc route_changes {before name} {
+  set touched 0
+  dict for {net_name pins} [net_pins] {
+    if {![dict exists $before $net_name] || [dict get $before $net_name] ne $pins} {
+      set net [$::block findNet $net_name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      incr touched
+    }
+  }
+  puts "eco: $touched nets rerouted"
+  global_route -end_incremental
+  filler_placement $::filler_cells
+  global_connect
+  detailed_route -output_drc $::reports/${name}_drc.rpt -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+    -top_routing_layer [lindex [split $::signal_layers -] 1] -verbose 0
+}
+
+# the spread of the clock arrival is narrowed on extracted parasitics; the edits are routed and extracted
+# before any timing repair, so that the repair sees the tree as it stands
+source flow/clock_balance.tcl
+set before [net_pins]
+remove_fillers
+global_route -start_incremental
+balance_clock clk $clock_balance_aim $clock_balance_rounds $clock_delay_cell $clock_delay_estimate
+join_fences
+detailed_placement
+route_changes $before 5_eco_clock
+extract
+report_clock_figures 5_eco_clock
+report_stage 5_eco_clock
+
 set clean 1
 foreach corner [dict keys $corners] {
   if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} { set clean 0 }
 }
 if {$clean} {
   puts "eco: setup and hold met on extracted parasitics, nothing to repair"
+  check_placement -verbose
 } else {
   set before [net_pins]
   remove_fillers
@@ -65,23 +101,7 @@ if {$clean} {
   repair_timing -setup -setup_margin $setup_margin
   join_fences
   detailed_placement
-
-  # nets whose pins changed or moved lose their wires and are routed again
-  set after [net_pins]
-  set touched 0
-  dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      incr touched
-    }
-  }
-  puts "eco: $touched nets rerouted"
-  global_route -end_incremental
-  filler_placement $filler_cells
-  global_connect
-  detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
+  route_changes $before 5_eco
   check_placement -verbose
   report_stage 5_eco
 }

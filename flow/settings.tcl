@@ -84,6 +84,19 @@ set clock_gate_sinks 64
 set route_iterations 100
 set route_calls 3
 
+# clock balance
+set clock_balance_aim 55
+set clock_balance_rounds 6
+set clock_delay_cell BUFx4_ASAP7_75t_SL
+set clock_delay_estimate 15
+# the clock cells of the tree, weakest first
+set clock_balance_sizes {
+  {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  {ICGx2_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_L}
+  {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+  {ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
+}
+
 # views
 set supply_voltage 0.63
 set macro_power [dict create $window_master 0.0025 $index_master 0.001 $table_master 0.001]
