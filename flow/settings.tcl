@@ -44,7 +44,7 @@ set strap_m5 {0.216 0.072 2.7 0.300}
 set strap_m6 {0.288 0.096 5.4 0.513}
 set mesh_width 1.6
 set mesh_pitch 21.6
-set strap_m7 {0.544 21.6 16.2}
+set strap_m7 {0.544 10.8 5.4}
 set cut_pitch_m6_m7 0.08
 set cut_pitch_m7_m8 0.08
 set cut_pitch_m8_m9 0.114
