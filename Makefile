@@ -42,7 +42,7 @@ define stamp
 endef
 
 # settings of a stage are those of its own section of the settings file and of the sections above it
-SECTIONS := kit|floorplan|pins|power grid|placement|clock tree|routing|clock balance|views
+SECTIONS := kit|floorplan|pins|power grid|placement|clock tree|routing|eco|views
 settings_through = awk '/^\# $(1)$$/ {found = 1; print; next} found && /^\# ($(SECTIONS))$$/ {exit} {print}' flow/settings.tcl | sha256sum
 
 $(STAMP_DIR)/synth: FORCE
@@ -63,7 +63,7 @@ $(STAMP_DIR)/cts: $(RESULTS_DIR)/3_place.odb FORCE
 $(STAMP_DIR)/route: $(RESULTS_DIR)/4_cts.odb FORCE
 	$(call stamp,$(RESULTS_DIR)/4_cts.odb $(FLOW_COMMON) flow/route.tcl,$(shell $(call settings_through,routing)))
 $(STAMP_DIR)/eco: $(RESULTS_DIR)/5_route.odb FORCE
-	$(call stamp,$(RESULTS_DIR)/5_route.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_balance.tcl,$(shell $(call settings_through,clock balance)))
+	$(call stamp,$(RESULTS_DIR)/5_route.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_balance.tcl,$(shell $(call settings_through,eco)))
 $(STAMP_DIR)/final: $(RESULTS_DIR)/$(FINAL_FROM).odb FORCE
 	$(call stamp,$(RESULTS_DIR)/$(FINAL_FROM).odb $(FLOW_COMMON) flow/final.tcl,$(shell $(call settings_through,views)))
 

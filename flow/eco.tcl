@@ -103,6 +103,62 @@ if {$clean} {
   detailed_placement
   route_changes $before 5_eco
   check_placement -verbose
+  extract
   report_stage 5_eco
 }
+
+# Threshold recovery: the repairs since placement turn logic cells to SLVT wherever a path is short of
+# slack, and the specification allows at most 28% of the cells in SLVT. Cells with the most slack to spare
+# go back to LVT, whose cells have the same layout and pins, in batches by slack; a batch that takes setup
+# slack under the margin, or under what it was if that is less, is taken back.
+proc slvt_share {} {
+  set slvt 0
+  set cells 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp $::recovery_skip [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+  }
+  list $slvt $cells
+}
+
+proc recover_threshold {aim slacks margin} {
+  set db [ord::get_db]
+  lassign [slvt_share] slvt cells
+  set floor [expr {min($margin, [worst_slack -max])}]
+  puts [format "threshold recovery: %d of %d cells in SLVT (%.2f%%), setup %.1f ps" $slvt $cells \
+    [expr {100.0 * $slvt / $cells}] [worst_slack -max]]
+  foreach least $slacks {
+    if {$slvt <= $aim * $cells} break
+    set batch {}
+    foreach inst [$::block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {![string match *_SL $name] || [regexp $::recovery_skip $name] || [regexp $::recovery_keep $name]} continue
+      set lvt [string range $name 0 end-2]L
+      if {[$db findMaster $lvt] eq "NULL"} continue
+      set slack 1e9
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { set slack -1e9; break }
+        set pin_slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+        if {[string is double -strict $pin_slack]} { set slack [expr {min($slack, $pin_slack)}] }
+      }
+      if {$slack >= $least && $slack < 1e9} { lappend batch [$inst getName] $lvt }
+    }
+    edit_round_begin
+    foreach {name lvt} $batch { replace_cell $name $lvt }
+    set setup [worst_slack -max]
+    set kept [expr {$setup >= $floor}]
+    edit_round_end $kept
+    if {$kept} { lassign [slvt_share] slvt cells }
+    puts [format "threshold recovery at %s ps of slack: %d cells to LVT, setup %.1f ps%s" $least \
+      [expr {[llength $batch] / 2}] $setup [expr {$kept ? "" : ", taken back"}]]
+  }
+  puts [format "threshold recovery: %d of %d cells in SLVT (%.2f%%), setup %.1f ps, hold %.1f ps" $slvt $cells \
+    [expr {100.0 * $slvt / $cells}] [worst_slack -max] [worst_slack -min]]
+}
+recover_threshold $slvt_share_aim $recovery_slacks $recovery_margin
+report_stage 5_eco_threshold
 save_stage 5_eco

@@ -84,7 +84,8 @@ set clock_gate_sinks 64
 set route_iterations 100
 set route_calls 3
 
-# clock balance
+# eco
+# clock balance on the routed tree
 set clock_balance_aim 55
 set clock_balance_rounds 6
 set clock_delay_cell BUFx4_ASAP7_75t_SL
@@ -96,6 +97,12 @@ set clock_balance_sizes {
   {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L}
   {ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
 }
+# threshold recovery: SLVT share to end at or under, least slack of a batch in ps, setup slack to keep in ps
+set slvt_share_aim 0.25
+set recovery_slacks {250 200 150 120 100}
+set recovery_margin 5
+set recovery_skip {^(FILLER|DECAP|TAPCELL)}
+set recovery_keep {^(ICG|DFF|SDF|DHL|DLL)}
 
 # views
 set supply_voltage 0.63
