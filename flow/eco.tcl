@@ -68,10 +68,26 @@ proc route_changes {before name} {
     -top_routing_layer [lindex [split $::signal_layers -] 1] -verbose 0
 }
 
-# the spread of the clock arrival is narrowed on extracted parasitics; the edits are routed and extracted
-# before any timing repair, so that the repair sees the tree as it stands
+# the rerouted nets can break a slew or capacitance limit as well as slack
+proc electrical_misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+# slew and capacitance misses, and a count for each corner with negative setup or hold slack
+proc misses {} {
+  set count [electrical_misses]
+  foreach corner [dict keys $::corners] {
+    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} { incr count }
+  }
+  return $count
+}
+# The spread of the clock arrival is narrowed on extracted parasitics; the edits are routed and extracted
+# before any timing repair, so that the repair sees the tree as it stands. The rerouted nets can come out
+# longer; where they break a limit or slack, the whole step is taken back, wiring and parasitics too, since
+# a repair of those nets on the spot proved worse than the spread it bought.
 source flow/clock_balance.tcl
 set before [net_pins]
+edit_round_begin
 remove_fillers
 global_route -start_incremental
 balance_clock clk $clock_balance_aim $clock_balance_rounds $clock_delay_cell $clock_delay_estimate
@@ -80,16 +96,19 @@ detailed_placement
 route_changes $before 5_eco_clock
 extract
 report_clock_figures 5_eco_clock
+set balanced [expr {[misses] == 0}]
+puts [format "eco: the balanced tree leaves %d slew and capacitance misses, setup %.1f ps, hold %.1f ps%s" \
+  [electrical_misses] [worst_slack -max] [worst_slack -min] [expr {$balanced ? "" : "; the balancing is taken back"}]]
+edit_round_end $balanced
+if {!$balanced} {
+  extract
+  report_clock_figures 5_eco_clock_undone
+}
 report_stage 5_eco_clock
 
-set clean 1
-foreach corner [dict keys $corners] {
-  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} { set clean 0 }
-}
-if {$clean} {
-  puts "eco: setup and hold met on extracted parasitics, nothing to repair"
-  check_placement -verbose
-} else {
+# Each round of repair is routed and extracted before the next is judged, since the new wires can miss
+# again where the repair took them for shorter.
+for {set round 1} {[misses] > 0 && $round <= $repair_rounds} {incr round} {
   set before [net_pins]
   remove_fillers
   global_route -start_incremental
@@ -102,15 +121,19 @@ if {$clean} {
   join_fences
   detailed_placement
   route_changes $before 5_eco
-  check_placement -verbose
   extract
-  report_stage 5_eco
+  report_stage 5_eco_repair_$round
 }
+puts "eco: [electrical_misses] slew and capacitance misses left on extracted parasitics, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
+check_placement -verbose
+report_stage 5_eco
 
 # Threshold recovery: the repairs since placement turn logic cells to SLVT wherever a path is short of
 # slack, and the specification allows at most 28% of the cells in SLVT. Cells with the most slack to spare
-# go back to LVT, whose cells have the same layout and pins, in batches by slack; a batch that takes setup
-# slack under the margin, or under what it was if that is less, is taken back.
+# go back to LVT, whose cells have the same layout and pins, in batches by slack, where the slews at their
+# pins leave room for a weaker driver and a slightly larger input. A batch that takes setup slack under
+# the margin, or under what it was if that is less, or adds a slew or capacitance miss, is taken back and
+# tried again in halves.
 proc slvt_share {} {
   set slvt 0
   set cells 0
@@ -121,6 +144,20 @@ proc slvt_share {} {
     if {[string match *_SL [$master getName]]} { incr slvt }
   }
   list $slvt $cells
+}
+
+# a batch of {cell master} pairs that fails is tried again in halves, down to a small piece
+proc recover_batch {batch floor} {
+  set misses [electrical_misses]
+  edit_round_begin
+  foreach {name lvt} $batch { replace_cell $name $lvt }
+  set kept [expr {[worst_slack -max] >= $floor && [electrical_misses] <= $misses}]
+  edit_round_end $kept
+  set count [expr {[llength $batch] / 2}]
+  if {$kept} { return $count }
+  if {$count <= $::recovery_piece} { return 0 }
+  set half [expr {$count / 2 * 2}]
+  expr {[recover_batch [lrange $batch 0 $half-1] $floor] + [recover_batch [lrange $batch $half end] $floor]}
 }
 
 proc recover_threshold {aim slacks margin} {
@@ -139,22 +176,27 @@ proc recover_threshold {aim slacks margin} {
       if {[$db findMaster $lvt] eq "NULL"} continue
       set slack 1e9
       foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { set slack -1e9; break }
-        set pin_slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] eq "CLOCK"} { set slack -1e9; break }
+        set pin [sta::db_to_sta_pin $iterm]
+        # an input net near its slew limit takes no more load than it has
+        if {![$iterm isOutputSignal]} {
+          set slew [get_property $pin slew_max]
+          if {[string is double -strict $slew] && $slew > $::recovery_slew} { set slack -1e9; break }
+          continue
+        }
+        set pin_slack [get_property $pin slack_max]
         if {[string is double -strict $pin_slack]} { set slack [expr {min($slack, $pin_slack)}] }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew > $::recovery_slew} { set slack -1e9; break }
       }
       if {$slack >= $least && $slack < 1e9} { lappend batch [$inst getName] $lvt }
     }
-    edit_round_begin
-    foreach {name lvt} $batch { replace_cell $name $lvt }
-    set setup [worst_slack -max]
-    set kept [expr {$setup >= $floor}]
-    edit_round_end $kept
-    if {$kept} { lassign [slvt_share] slvt cells }
-    puts [format "threshold recovery at %s ps of slack: %d cells to LVT, setup %.1f ps%s" $least \
-      [expr {[llength $batch] / 2}] $setup [expr {$kept ? "" : ", taken back"}]]
+    set kept [recover_batch $batch $floor]
+    lassign [slvt_share] slvt cells
+    puts [format "threshold recovery at %s ps of slack: %d of %d cells to LVT, setup %.1f ps" $least $kept \
+      [expr {[llength $batch] / 2}] [worst_slack -max]]
   }
   puts [format "threshold recovery: %d of %d cells in SLVT (%.2f%%), setup %.1f ps, hold %.1f ps" $slvt $cells \
     [expr {100.0 * $slvt / $cells}] [worst_slack -max] [worst_slack -min]]

@@ -97,10 +97,16 @@ set clock_balance_sizes {
   {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L}
   {ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
 }
+# rounds of timing and electrical repair, each routed and extracted
+set repair_rounds 3
 # threshold recovery: SLVT share to end at or under, least slack of a batch in ps, setup slack to keep in ps
 set slvt_share_aim 0.25
-set recovery_slacks {250 200 150 120 100}
+set recovery_slacks {250 200 150 120}
 set recovery_margin 5
+# slew in ps at its pins up to which a cell may go to LVT, against the kit's 320 ps at SS
+set recovery_slew 150
+# cells of the smallest batch that is still tried in halves
+set recovery_piece 50
 set recovery_skip {^(FILLER|DECAP|TAPCELL)}
 set recovery_keep {^(ICG|DFF|SDF|DHL|DLL)}
 
