@@ -4,9 +4,11 @@ Runs
 Each row is one run of the layout flow at full size. Slack is in ps at the
 slow corner (setup) and the fast corner (hold) on the flow's own timing:
 global-route estimates up to routing, extracted parasitics from the ECO
-step on. Overflow counts the global router's gcell edges over the adjusted
-capacity. Area is the standard-cell area of the synthesized netlist. All
-figures rest on the typical-only macro models and are estimates.
+step on. Overflow counts the global router's gcell edges over its
+capacity after the repairs of the routing step: capacity reduced by layer
+reserves up to run 11, the full track capacity from run 12 on. Area is the
+standard-cell area of the synthesized netlist. All figures rest on the
+typical-only macro models and are estimates.
 
 ===  =======  =========  =========  ======  =====  ========  =====  ======  ======  ==========
 run  LANES    side (um)  reached    WNS     TNS    hold WNS  DRC    overfl  area    record
@@ -22,9 +24,17 @@ run  LANES    side (um)  reached    WNS     TNS    hold WNS  DRC    overfl  area
 9    2        293.76     extracted  +5.3    0      +3.4      0      23,118  13,947  R07
 10   2        293.76     routing    -145.0  -9465  -1.2      5,549  31,411  13,947  R08
 11   2        293.76     final      +5.3    0      +6.8      0      23,118  13,947  R08
+12   2        293.76     final      +9.0    0      +5.8      0      0       13,947  R09
+13   2        293.76     final      +10.8   0      +5.7      0      0       13,947  R09
+14   2        293.76     final      +11.0   0      +6.3      0      0       13,947  R09
 ===  =======  =========  =========  ======  =====  ========  =====  ======  ======  ==========
 
-Run 8 stopped in legalization. Runs 7 to 9 ran at six threads. Run 10 is the clean
+Run 8 stopped in legalization. Runs 7 to 9 and 12 ran at six threads.
+Run 12 is the clean build of commit 53867d0, run 13 that of commit
+c9d53d5; in run 13 the ECO's incremental route of the clock balancing
+edits left 95 gcell edges over capacity, with free tracks, and the router 0
+markers. Run 14 is commit f22a1f3 from the ECO on, on run 13's routed
+design. Run 10 is the clean
 build of commit c2afbef, with the corner guide above the write copies; its
 shorts stopped extraction.
 

@@ -10,7 +10,7 @@ SRAMs and two derivative lanes.
 
 ![layout](runs/layout.png)
 
-The picture is the routed layout of run 11 (commit fdbc507, runs/r08_second_signoff.rst):
+The picture is the routed layout of run 14 (commit f22a1f3, runs/r09_grid_route_clock.rst):
 the five south and three north window banks with their channels, the
 material SRAMs on the west edge, and the notch at the northeast left for the
 router.
@@ -18,43 +18,52 @@ router.
 ## Status
 
 The design is **not signed off**. The table gives each target of the
-specification against the latest measurement, on the layout of run 11 and
-the whole sign-off run of record R08. Every open item stands in
-`signoff/pending` with its figure and cause. Of the checks of the last
-whole sign-off run, 28 passed, four had nothing to judge, the deck stayed
-open, and the record check failed only on the pending row for the record
-itself, which the recorded figures in `runs/signoff.csv` have since
-replaced. The figures rest on typical-only SRAM views and are estimates.
+specification against the latest measurement, on the layout of run 14 and
+the whole sign-off run of record R09. Every open item stands in
+`signoff/pending` with its figure and cause. Of the checks of the last whole
+sign-off run, 28 passed, five had nothing to judge (the record check wrote
+the figures to `runs/signoff.csv`), and clocks failed on one port register's
+clock skew, now a pending row. The figures rest on typical-only SRAM views
+and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS setup | 0.714 ns, 21 ps uncertainty, 5% OCV | +9.0 ps slack (sign-off) | run 11, R08 |
-| hold at SS, TT and FF | 8 ps uncertainty | +6.5 ps worst slack (sign-off) | run 11, R08 |
-| shift mode at 100 MHz | met | met (sign-off) | run 11, R08 |
-| cells | about 83,000 | 89,112 synthesized at LANES = 2 | R01, run 11 |
-| starting utilization | 62% | 62.2% of the L core, side 293.76 um | run 11 |
-| sustained rate | 98% of ideal scaled by ready duty | 124.18% (93.3% of ideal unscaled) | bench workload, R08 |
-| bit-exact result | every beat | 12 bench runs pass | R08 |
-| clock skew | 60 ps | 94.6 ps spread at SS, 63.2 ps at FF (open) | run 11, own check |
-| SLVT share | at most 28% | 27.25% | run 11, own check |
-| reset state | no unknown control output | passes, RTL and netlist | run 11, own check |
-| router DRC | none | 0 markers | run 11 |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | R08 |
-| coverage | 90% lines and branches | 99.2% and 99.2% | R08 |
-| IR drop | 3% per rail | passes (sign-off) | R08 |
-| DRC deck | no error class beyond a stock block's | 2 rules broken: V6 spacing in the grid's via arrays, M7 width on the notch edge (open) | R08 |
+| core clock, SS setup | 0.714 ns, 21 ps uncertainty, 5% OCV | +17.0 ps slack (sign-off) | run 14, R09 |
+| hold at SS, TT and FF | 8 ps uncertainty | +5.5 ps worst slack (sign-off) | run 14, R09 |
+| shift mode at 100 MHz | met | met (sign-off) | run 14, R09 |
+| cells | about 83,000 | 89,112 synthesized at LANES = 2 | R01, run 14 |
+| starting utilization | 62% | 62.2% of the L core, side 293.76 um | run 14 |
+| sustained rate | 98% of ideal scaled by ready duty | 124.18% (93.3% of ideal unscaled) | bench workload, R09 |
+| bit-exact result | every beat | 12 bench runs pass | R09 |
+| clock skew | 60 ps | 109.3 ps spread at SS, 70.0 ps at FF (open) | run 14, own check |
+| SLVT share | at most 28% | 24.15% | run 14, own check |
+| reset state | no unknown control output | passes, RTL and netlist | run 14, own check |
+| router DRC | none | 0 markers, and no global-route overflow | run 14 |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | R09 |
+| coverage | 90% lines and branches | 99.2% and 99.2% | R09 |
+| IR drop | 3% per rail | 2.16% VDD, 2.37% VSS (sign-off) | R09 |
+| DRC deck | no error class beyond a stock block's | passes: no rule beyond a stock block's | R09 |
 
-Open items, each in `signoff/pending`: the deck's V6 spacing markers in
-the grid's M6 to M8 via arrays and its M7 width markers on the notch edge,
-and the clock arrival spread, whose late tail lies behind the alignment
-network's own clock gates (R08).
+Open items, in `signoff/pending`: one port register, u_ctrl.ready_q, is
+clocked 40.4 ps after the mean of the port registers at SS against at most
+35.7 ps (the sign-off's port skew), on the control unit's late branch; and
+the clock arrival spread. The tree builder bounds only the skew between
+related registers, and leaves a few branches that run back and forth, behind
+the control unit's gate and some gates of the update unit, with the SRAM
+clocks up to about 25 ps early at SS. Moving the synthesized clock gates to
+their registers and a balancing step in the ECO narrowed it in trials to
+77.7 ps at SS and 67.0 ps at FF; on run 14 the balancing's reroute broke
+slew limits and was taken back (R09).
 
 Known weaknesses: the stream-out read request keeps no reset of its own in a
 mutant that no test catches, because a reset of the specified minimum length
 clears it through the grant. The bench's check of the index ring release
 depends on pause lengths that suit the present sequencer timing. The layout
-is close to the routing limit over the alignment network (R07). LANES = 3
-runs at about 90% of its ideal rate.
+is close to the routing limit over the alignment network (R07), and the
+ECO's reroutes there can come out longer than their estimate (R09). The
+repairs before the ECO can swap many cells to SLVT at once; the ECO's
+threshold recovery brings the share back under its aim only as far as
+slack and slew limits allow. LANES = 3 runs at about 90% of its ideal rate.
 
 ## RTL freeze
 
