@@ -4,28 +4,6 @@ read_constraints 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# The corner guide begins inside the south write-copy region, and a grouped cell where two regions overlap
-# fails the legality check. Both are guides, so cells placed in an overlap leave their group.
-set released 0
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  set others {}
-  foreach other [$block getRegions] {
-    if {$other ne $region} { lappend others {*}[$other getBoundaries] }
-  }
-  foreach inst [$group getInsts] {
-    set box [$inst getBBox]
-    foreach other $others {
-      if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
-        $group removeInst $inst
-        incr released
-        break
-      }
-    }
-  }
-}
-puts "eco: $released cells in overlapping regions left their group"
-
 # port budgets count from the mean clock arrival, so the constraints are read again on extracted parasitics
 proc extract {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -91,7 +69,6 @@ edit_round_begin
 remove_fillers
 global_route -start_incremental
 balance_clock clk $clock_balance_aim $clock_balance_rounds $clock_delay_cell $clock_delay_estimate
-join_fences
 detailed_placement
 route_changes $before 5_eco_clock
 extract
@@ -118,7 +95,6 @@ for {set round 1} {[misses] > 0 && $round <= $repair_rounds} {incr round} {
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_cells
   repair_timing -setup -setup_margin $setup_margin
-  join_fences
   detailed_placement
   route_changes $before 5_eco
   extract

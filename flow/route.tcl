@@ -14,7 +14,6 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 repair_timing -setup -setup_margin $setup_margin
-join_fences
 detailed_placement
 check_placement -verbose
 # the repairs moved and added cells, so every net is routed again

@@ -77,8 +77,6 @@ set clock_max_slew 60
 set clock_sink_slew 50
 set clock_cluster_size 12
 set clock_cluster_diameter 25
-set clock_gate_reach 10
-set clock_gate_sinks 64
 
 # routing
 set route_iterations 100
