@@ -41,5 +41,11 @@ check_placement -verbose
 check_routed_nets
 check_macros
 
+# The stage's timing is read on extracted parasitics: the global-route estimates read setup 30 to 40 ps
+# worse on this layout, and the port budgets count from the mean clock arrival of the routed tree.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
+read_constraints 1
 report_stage 5_route
 save_stage 5_route
