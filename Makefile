@@ -137,5 +137,5 @@ include tools/own_checks.mk
 # the whole design from a clean build, then the sign-off command and the project's own checks
 signoff: views
 	signoff run signoff/$(DESIGN_NAME).toml
-	$(MAKE) -k check-own scan-sim
+	$(MAKE) -k check-own check-floorplan scan-sim
 .PHONY: signoff
