@@ -4,11 +4,12 @@ Runs
 Each row is one run of the layout flow at full size. Slack is in ps at the
 slow corner (setup) and the fast corner (hold) on the flow's own timing:
 global-route estimates up to routing, extracted parasitics from the ECO
-step on. Overflow counts the global router's gcell edges over its
-capacity after the repairs of the routing step: capacity reduced by layer
-reserves up to run 11, the full track capacity from run 12 on. Area is the
-standard-cell area of the synthesized netlist. All figures rest on the
-typical-only macro models and are estimates.
+step on, and from commit 7dd741a on in the routing stage's report too.
+Overflow counts the global router's gcell edges over its capacity after
+the repairs of the routing step: capacity reduced by layer reserves up to
+run 11, the full track capacity from run 12 on. Area is the standard-cell
+area of the synthesized netlist. All figures rest on the typical-only
+macro models and are estimates.
 
 ===  =======  =========  =========  ======  =====  ========  =====  ======  ======  ==========
 run  LANES    side (um)  reached    WNS     TNS    hold WNS  DRC    overfl  area    record
@@ -27,6 +28,7 @@ run  LANES    side (um)  reached    WNS     TNS    hold WNS  DRC    overfl  area
 12   2        293.76     final      +9.0    0      +5.8      0      0       13,947  R09
 13   2        293.76     final      +10.8   0      +5.7      0      0       13,947  R09
 14   2        293.76     final      +11.0   0      +6.3      0      0       13,947  R09
+15   2        293.76     final      +6.6    0      +6.2      0      0       13,947  R10
 ===  =======  =========  =========  ======  =====  ========  =====  ======  ======  ==========
 
 Run 8 stopped in legalization. Runs 7 to 9 and 12 ran at six threads.
@@ -34,7 +36,8 @@ Run 12 is the clean build of commit 53867d0, run 13 that of commit
 c9d53d5; in run 13 the ECO's incremental route of the clock balancing
 edits left 95 gcell edges over capacity, with free tracks, and the router 0
 markers. Run 14 is commit f22a1f3 from the ECO on, on run 13's routed
-design. Run 10 is the clean
+design. Run 15 is commit ebdd249 from the tree step on, on run 14's
+placement, which the clean build repeats. Run 10 is the clean
 build of commit c2afbef, with the corner guide above the write copies; its
 shorts stopped extraction.
 

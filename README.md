@@ -10,50 +10,44 @@ SRAMs and two derivative lanes.
 
 ![layout](runs/layout.png)
 
-The picture is the routed layout of run 14 (commit f22a1f3, runs/r09_grid_route_clock.rst):
-the five south and three north window banks with their channels, the
-material SRAMs on the west edge, and the notch at the northeast left for the
-router.
+The picture is the routed layout of run 15 (commit ebdd249,
+runs/r10_clock_regions.rst): the five south and three north window banks
+with their channels, the material SRAMs on the west edge, and the notch at
+the northeast left for the router.
 
 ## Status
 
-The design is **not signed off**. The table gives each target of the
-specification against the latest measurement, on the layout of run 14 and
-the whole sign-off run of record R09. Every open item stands in
-`signoff/pending` with its figure and cause. Of the checks of the last whole
-sign-off run, 28 passed, five had nothing to judge (the record check wrote
-the figures to `runs/signoff.csv`), and clocks failed on one port register's
-clock skew, now a pending row. The figures rest on typical-only SRAM views
-and are estimates.
+The whole sign-off run of record R10, on the layout of run 15, ends
+**SIGNOFF PASS**: 29 checks passed and five had nothing to judge (frozen,
+antenna, rebuilt, levels, and record, which wrote the figures to
+`runs/signoff.csv`). The project's own checks pass on the same layout, and
+`signoff/pending` is empty. The table gives each target of the
+specification against the latest measurement. The figures rest on
+typical-only SRAM views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS setup | 0.714 ns, 21 ps uncertainty, 5% OCV | +17.0 ps slack (sign-off) | run 14, R09 |
-| hold at SS, TT and FF | 8 ps uncertainty | +5.5 ps worst slack (sign-off) | run 14, R09 |
-| shift mode at 100 MHz | met | met (sign-off) | run 14, R09 |
-| cells | about 83,000 | 89,112 synthesized at LANES = 2 | R01, run 14 |
-| starting utilization | 62% | 62.2% of the L core, side 293.76 um | run 14 |
-| sustained rate | 98% of ideal scaled by ready duty | 124.18% (93.3% of ideal unscaled) | bench workload, R09 |
-| bit-exact result | every beat | 12 bench runs pass | R09 |
-| clock skew | 60 ps | 109.3 ps spread at SS, 70.0 ps at FF (open) | run 14, own check |
-| SLVT share | at most 28% | 24.15% | run 14, own check |
-| reset state | no unknown control output | passes, RTL and netlist | run 14, own check |
-| router DRC | none | 0 markers, and no global-route overflow | run 14 |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | R09 |
-| coverage | 90% lines and branches | 99.2% and 99.2% | R09 |
-| IR drop | 3% per rail | 2.16% VDD, 2.37% VSS (sign-off) | R09 |
-| DRC deck | no error class beyond a stock block's | passes: no rule beyond a stock block's | R09 |
+| core clock, SS setup | 0.714 ns, 21 ps uncertainty, 5% OCV | +11.6 ps slack (sign-off) | run 15, R10 |
+| hold at SS, TT and FF | 8 ps uncertainty | +3.8 ps worst slack (sign-off) | run 15, R10 |
+| shift mode at 100 MHz | met | met (sign-off) | run 15, R10 |
+| cells | about 83,000 | 89,112 synthesized at LANES = 2 | R01, run 15 |
+| starting utilization | 62% | 62.2% of the L core, side 293.76 um | run 15, own check |
+| sustained rate | 98% of ideal scaled by ready duty | 124.18% (93.3% of ideal unscaled) | bench workload, R10 |
+| bit-exact result | every beat | 12 bench runs pass | R10 |
+| clock skew | 60 ps | 48.2 ps spread at SS, 36.4 ps at FF | run 15, own check |
+| port register skew | 35.7 ps from the mean | 20.1 ps at SS (sign-off) | run 15, R10 |
+| SLVT share | at most 28% | 15.53% | run 15, own check |
+| reset state | no unknown control output | passes, RTL and netlist | run 15, own check |
+| router DRC | none | 0 markers, and no global-route overflow | run 15 |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | R10 |
+| coverage | 90% lines and branches | 99.2% and 99.2% | R10 |
+| IR drop | 3% per rail | 1.89% VDD, 1.38% VSS (sign-off) | R10 |
+| DRC deck | no error class beyond a stock block's | passes: no rule beyond a stock block's | R10 |
+| power | (reported) | 159.15 mW at TT on the workload | R10 |
 
-Open items, in `signoff/pending`: one port register, u_ctrl.ready_q, is
-clocked 40.4 ps after the mean of the port registers at SS against at most
-35.7 ps (the sign-off's port skew), on the control unit's late branch; and
-the clock arrival spread. The tree builder bounds only the skew between
-related registers, and leaves a few branches that run back and forth, behind
-the control unit's gate and some gates of the update unit, with the SRAM
-clocks up to about 25 ps early at SS. Moving the synthesized clock gates to
-their registers and a balancing step in the ECO narrowed it in trials to
-77.7 ps at SS and 67.0 ps at FF; on run 14 the balancing's reroute broke
-slew limits and was taken back (R09).
+The clock arrival spread, open since R08, closed once the placement regions
+were removed before the tree: they had pushed the tree's new cells out to
+their edges, away from the registers inside (R10).
 
 Known weaknesses: the stream-out read request keeps no reset of its own in a
 mutant that no test catches, because a reset of the specified minimum length
@@ -63,7 +57,13 @@ is close to the routing limit over the alignment network (R07), and the
 ECO's reroutes there can come out longer than their estimate (R09). The
 repairs before the ECO can swap many cells to SLVT at once; the ECO's
 threshold recovery brings the share back under its aim only as far as
-slack and slew limits allow. LANES = 3 runs at about 90% of its ideal rate.
+slack and slew limits allow. Hold slack at sign-off is +3.8 ps at FF on top
+of the 8 ps uncertainty, on the input path from plane_out_tready, which
+rests on the port budget; flat timing at a top level can read a block's
+hold a few ps worse than the block alone. The sign-off's
+equivalence check rests 504 of 74,033 compare points on random cycles; the
+landing checks prove the routed netlist equal to the RTL with the
+equivalence tool. LANES = 3 runs at about 90% of its ideal rate.
 
 ## RTL freeze
 
