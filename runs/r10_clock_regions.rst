@@ -115,6 +115,13 @@ check, with ten jobs and the recording option, beside the own checks (about
       synth_cells=89094 die_area_um2=86295 cell_area_um2=17008
     SIGNOFF PASS ewt_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+A second whole run on the same layout with the release bars (commit
+02b7b02, ten jobs, about 35 minutes) allowed no open item and compared the
+figures with those recorded::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS ewt_tile: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 The worst setup path runs inside the update unit's normal-stress adder, the
 worst hold path from the input plane_out_tready at FF (+3.8 ps). The deck
 ran on 180 of the die's 900 windows and found no rule broken beyond a stock

@@ -20,7 +20,9 @@ the northeast left for the router.
 The whole sign-off run of record R10, on the layout of run 15, ends
 **SIGNOFF PASS**: 29 checks passed and five had nothing to judge (frozen,
 antenna, rebuilt, levels, and record, which wrote the figures to
-`runs/signoff.csv`). The project's own checks pass on the same layout, and
+`runs/signoff.csv`). A later run with the release bars, which allow no open
+item and compare the figures with `runs/signoff.csv`, also ends SIGNOFF
+PASS (30 passed). The project's own checks pass on the same layout, and
 `signoff/pending` is empty. The table gives each target of the
 specification against the latest measurement. The figures rest on
 typical-only SRAM views and are estimates.
