@@ -68,3 +68,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_rate_pct"
 min = 98.0
+
+[[goal]]
+# outline fixed at RTL freeze: a square of side 293.76 um with its northeast
+# quarter cut, from 62% starting utilization; the bounding square's area
+figure = "die_area_um2"
+max = 86295.0

@@ -70,11 +70,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where scan chain 0 passes from the reg_clk flops to the clk flops"
 
-[[goal]]
-# outline frozen with the RTL: side S = 293.76 um from 62% starting utilization, area of the bounding square
-figure = "die_area_um2"
-max = 86295.0
-
 [power]
 # bumps at 43.2 um for each rail, fed over the M9 strap under each 16 um pad
 sources.VDD = [

@@ -73,7 +73,7 @@ The RTL is frozen at commit 1cab355, the last change to `rtl/` and `sim/`,
 with LANES = 2. The outline is a square of side S = 293.76 um with its
 northeast quarter cut, from 62% starting utilization (cell area plus macro
 area over the L core), and the bounding square's area S x S = 86,294.9 um2
-is a goal of the sign-off configuration (`die_area_um2`). A later change to
+is a goal of the locked limits (`die_area_um2`, at most 86,295.0 um2). A later change to
 the RTL needs a reason from a report, a review finding or a failing test.
 
 ## Building
