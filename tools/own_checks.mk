@@ -80,3 +80,6 @@ check-reset-x-fail: tests/cases/reset_x_frozen.sv $(RESET_X_BENCH)
 	else \
 	  echo "check-reset-x-fail: FAIL, the reset check passed a fault of the frozen tile"; exit 1; \
 	fi
+
+# a fresh timing session for the hand-off check, linked from Liberty alone
+TIMING_SESSION = $(LAYOUT) -no_splash -threads $(CHECKS_THREADS) -exit

@@ -45,7 +45,7 @@ define layout
 	@PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) NUM_CORES=$(THREADS) \
 	DESIGN_NAME=$(DESIGN_NAME) NETLIST=$(SYNTH_DIR)/synth.v SDC_FILE=$(SDC_FILE) \
 	POST_FLOORPLAN_TCL=$(POST_FLOORPLAN_TCL) POST_GLOBAL_PLACE_TCL=$(POST_GLOBAL_PLACE_TCL) \
-	TOOL_SETTINGS_TCL=tools/layout_hooks.tcl FINAL_FROM=$(FINAL_FROM) VIEW_CORNER=$(VIEW_CORNER) VIEW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) \
+	TOOL_SETTINGS_TCL=tools/layout_hooks.tcl FINAL_FROM=$(FINAL_FROM) VIEW_CORNER=$(VIEW_CORNER) VIEW_MODE=$(VIEW_MODE) VIEW_SDC=$(VIEW_SDC) \
 	$(LAYOUT) -exit $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }
 	@grep -hE "^floorplan:|^[0-9]_[a-z_]+ (slow|fast) setup (wns|clk)|^[0-9]_[a-z_]+ clk registers" $(LOG_DIR)/$(2).log || true
 endef
