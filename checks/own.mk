@@ -94,3 +94,35 @@ check-timing-groups: $(LAYOUT_DEF) $(LAYOUT_SPEF)
 check-timing-groups-fail: $(LAYOUT_DEF) $(LAYOUT_SPEF) tests/cases/timing_groups_tight.sdc
 	@$(call check_must_fail,timing_groups_bad,$(CHECK_LAYOUT) TIMING_EXTRA_SDC=tests/cases/timing_groups_tight.sdc \
 	  TIMING_CORNER=SS SDC_MODE=func,checks/timing_groups.tcl,^freeze +port flop to replicas +setup +-[0-9])
+
+# Timing of the hand-off set alone: each mode and corner in a fresh timing session that reads only the
+# hand-off netlist, parasitics and constraints with the kit's and the macros' Liberty, against the
+# flow's final timing of that mode (the final stage's report for func, the views stage's for shift).
+HANDOFF_DIR ?= build/ewt_tile/views
+HANDOFF_REPORTS ?= build/ewt_tile/reports
+HANDOFF_MODES ?= func shift
+HANDOFF_CORNERS ?= slow fast
+HANDOFF_INPUTS = HANDOFF_NETLIST=$(HANDOFF_DIR)/ewt_tile.v HANDOFF_SPEF=$(HANDOFF_DIR)/ewt_tile.spef DESIGN_NAME=ewt_tile
+handoff_report = $(HANDOFF_REPORTS)/6_final$(if $(filter func,$(1)),,_$(1)).rpt
+
+.PHONY: check-handoff check-handoff-fail
+check-handoff check-handoff-fail: CHECK_TOOL = $(TIMING_SESSION)
+check-handoff:
+	@failed=0; \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  ( $(call check_run,handoff_$(mode)_$(corner),$(HANDOFF_INPUTS) HANDOFF_SDC=$(HANDOFF_DIR)/ewt_tile_$(mode).sdc \
+	    HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) FLOW_REPORT=$(call handoff_report,$(mode)),checks/handoff_timing.tcl) ) || failed=1;)) \
+	exit $$failed
+
+# The project's own constraints source the sign-off helper and read the mode from the environment, so
+# as hand-off constraints they must fail; and a cut clock period must part the slack from the flow's.
+check-handoff-fail:
+	@$(call check_must_fail,handoff_not_standalone,$(HANDOFF_INPUTS) HANDOFF_SDC=constraints/ewt_tile.sdc \
+	  HANDOFF_MODE=func HANDOFF_CORNER=slow FLOW_REPORT=$(call handoff_report,func),checks/handoff_timing.tcl,^FAIL standalone: func constraints ewt_tile.sdc reach outside the hand-off set on 3 lines)
+	@mkdir -p $(CHECKS_DIR)
+	sed 's/^create_clock -name clk -period 714.0000 /create_clock -name clk -period 700.0000 /' \
+	  $(HANDOFF_DIR)/ewt_tile_func.sdc > $(CHECKS_DIR)/handoff_short_period.sdc
+	@if cmp -s $(HANDOFF_DIR)/ewt_tile_func.sdc $(CHECKS_DIR)/handoff_short_period.sdc; then \
+	  echo "handoff_short_period: no clock period found to cut"; exit 1; fi
+	@$(call check_must_fail,handoff_short_period,$(HANDOFF_INPUTS) HANDOFF_SDC=$(CHECKS_DIR)/handoff_short_period.sdc \
+	  HANDOFF_MODE=func HANDOFF_CORNER=slow FLOW_REPORT=$(call handoff_report,func),checks/handoff_timing.tcl,^FAIL handoff_setup: func slow worst slack -[0-9.]+ ps)

@@ -151,8 +151,33 @@ says = "FAIL window_banks"
 needs = ["build/ewt_tile/results/3_place.def", "build/ewt_tile/synth/synth.v"]
 
 [[fault]]
+name = "sourced_handoff_constraints"
+build = '''sed -i '1a source constraints/ewt_tile.sdc' build/ewt_tile/views/ewt_tile_func.sdc'''
+command = "make check-handoff"
+says = "FAIL standalone: func constraints ewt_tile_func.sdc reach outside the hand-off set"
+needs = ["build/ewt_tile/views/ewt_tile.v", "build/ewt_tile/views/ewt_tile.spef", "build/ewt_tile/views/ewt_tile_func.sdc",
+         "build/ewt_tile/views/ewt_tile_shift.sdc", "build/ewt_tile/reports/6_final.rpt", "build/ewt_tile/reports/6_final_shift.rpt"]
+
+[[fault]]
 name = "open_scan_input"
 build = '''sed -i '0,/[.]SI(/s/[.]SI([^)]*)/.SI()/' build/ewt_tile/results/6_final.v'''
 command = "make scan-sim SCAN_SIM_DIR=build/scan_sim_fault"
 says = "SCAN FAIL"
 needs = ["build/ewt_tile/results/6_final.v"]
+
+# the text views that integration reads, committed in views/ and built by make views
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/ewt_tile/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/ewt_tile/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.v"
+built = "build/ewt_tile/views/*.v"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/ewt_tile/views/*.sdc"
