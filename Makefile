@@ -164,7 +164,10 @@ include checks/own.mk
 include tools/own_checks.mk
 
 # the whole design from a clean build, then the sign-off command and the project's own checks
+# SIGNOFF_ARGS=--release applies the release bars
+SIGNOFF_JOBS ?= 10
+SIGNOFF_ARGS ?=
 signoff: views
-	signoff run signoff/$(DESIGN_NAME).toml
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) -k check-own check-floorplan scan-sim check-handoff
 .PHONY: signoff
