@@ -107,19 +107,19 @@ Register map
 Addresses are word addresses. Unlisted addresses read as zero, and writes
 to them, or to read-only registers, are acknowledged without effect.
 
-=========  ==============  ======  ========  ==============================================
-address    name            access  reset     contents
-=========  ==============  ======  ========  ==============================================
-0x000      ``ID``          RO      .         ``0x455754`` in [31:8], LANES in [7:0]
-0x001      ``CONTROL``     WO      .         [0] start, [1] clear the error bits of STATUS
-0x002      ``STATUS``      RO      0         see below
-0x004      ``NX``          RW      8         [4:0] nx
-0x005      ``NY``          RW      1         [4:0] ny
-0x006      ``NZ``          RW      1         [15:0] nz
-0x010+n    ``COEF[n]``     RW      0         [15:0] binary16 stencil coefficient, n = 0 to 11
-0x020+k    ``MAT_STAGE[k]``RW      0         staging word, k = 0 to 5
-0x026      ``MAT_COMMIT``  WO      .         [5:0] material index to write from the staging words
-=========  ==============  ======  ========  ==============================================
+=========  ================  ======  ========  ==============================================
+address    name              access  reset     contents
+=========  ================  ======  ========  ==============================================
+0x000      ``ID``            RO      .         ``0x455754`` in [31:8], LANES in [7:0]
+0x001      ``CONTROL``       WO      .         [0] start, [1] clear the error bits of STATUS
+0x002      ``STATUS``        RO      0         see below
+0x004      ``NX``            RW      8         [4:0] nx
+0x005      ``NY``            RW      1         [4:0] ny
+0x006      ``NZ``            RW      1         [15:0] nz
+0x010+n    ``COEF[n]``       RW      0         [15:0] binary16 stencil coefficient, n = 0 to 11
+0x020+k    ``MAT_STAGE[k]``  RW      0         staging word, k = 0 to 5
+0x026      ``MAT_COMMIT``    WO      .         [5:0] material index to write from the staging words
+=========  ================  ======  ========  ==============================================
 
 ``COEF[4a + m]`` is the coefficient c(m+1) of axis a, with a = 0, 1, 2 for x,
 y, z. Read back, NX and NY return bits [4:0] and NZ bits [15:0], with zeros

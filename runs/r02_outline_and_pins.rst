@@ -1,5 +1,5 @@
 R02 The L-shaped outline, notch pins and macro grid
-==================================================
+===================================================
 
 The die is a polygon (the square with its northeast quarter cut away), and
 the core is the same polygon 2.16 um inside it. Rows are made only inside

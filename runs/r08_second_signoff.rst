@@ -71,15 +71,15 @@ rules alone.
 
 Own checks on run 11 (``make check-own``):
 
-================  ======  ==================================================
-check             result  figure
-================  ======  ==================================================
-reset state       pass    RTL and netlist, four-state and four random starts
-SLVT share        pass    27.25% of 105,056 cells against at most 28%
-clock skew        fail    94.6 ps at SS, 63.2 ps at FF against 60 ps
-clock-path slew   N/A     the SDC sets no clock-path transition limit
-freeze, broadcast pass    worst +76.4 ps setup, +19.8 ps hold
-================  ======  ==================================================
+=================  ======  ==================================================
+check              result  figure
+=================  ======  ==================================================
+reset state        pass    RTL and netlist, four-state and four random starts
+SLVT share         pass    27.25% of 105,056 cells against at most 28%
+clock skew         fail    94.6 ps at SS, 63.2 ps at FF against 60 ps
+clock-path slew    N/A     the SDC sets no clock-path transition limit
+freeze, broadcast  pass    worst +76.4 ps setup, +19.8 ps hold
+=================  ======  ==================================================
 
 The spread comes from a tail of about 0.1% of the registers, up to 388 ps
 against 298 to 348 ps for the 1st to 99th percentile. The latest sinks lie

@@ -59,21 +59,21 @@ registers came 40 ps late behind a buffer of 17 loads 70 um east of both
 its gate and its leaves; and six SRAM clocks came 20 ps before any
 register.
 
-=====  ====================================================  ==========  =================
-trial  change, on the database of                            at CTS      after routing
-=====  ====================================================  ==========  =================
-T1     gate copies allowed (-clone_clock_gates), run 11      54.5        not routed
-T2     no BUFx4 in the tree, run 11                          59.1        not routed
-T3     T1 and T2, run 11                                     53.7        82.7 (flow)
-T4     a first balancing ECO, run 11's route                 .           81.7 (flow)
-T5     gate moves with T1 and T2, run 12's placement         56.1        129 (two humps)
-T6     gate moves and T4's ECO, run 12's placement           67.7        83.0 (flow)
-T7     gate moves, ECO rounds kept or taken back             67.7        81.8 (flow)
-T8     50 and 30 um between tree buffers, run 12's placement 82.6, 77.4  not routed
-T9     ECO routed and extracted before repair, run 12        .           91.1 (own)
-T10    tree buffers moved to the middle of their loads       105.3       not routed
-T11    gate moves and T9's ECO, run 12's placement           67.7        77.7 (own)
-=====  ====================================================  ==========  =================
+=====  =====================================================  ==========  =================
+trial  change, on the database of                             at CTS      after routing
+=====  =====================================================  ==========  =================
+T1     gate copies allowed (-clone_clock_gates), run 11       54.5        not routed
+T2     no BUFx4 in the tree, run 11                           59.1        not routed
+T3     T1 and T2, run 11                                      53.7        82.7 (flow)
+T4     a first balancing ECO, run 11's route                  .           81.7 (flow)
+T5     gate moves with T1 and T2, run 12's placement          56.1        129 (two humps)
+T6     gate moves and T4's ECO, run 12's placement            67.7        83.0 (flow)
+T7     gate moves, ECO rounds kept or taken back              67.7        81.8 (flow)
+T8     50 and 30 um between tree buffers, run 12's placement  82.6, 77.4  not routed
+T9     ECO routed and extracted before repair, run 12         .           91.1 (own)
+T10    tree buffers moved to the middle of their loads        105.3       not routed
+T11    gate moves and T9's ECO, run 12's placement            67.7        77.7 (own)
+=====  =====================================================  ==========  =================
 
 Figures are spreads in ps at SS: "flow" marks the flow's report, which
 includes the 5% derates, and "own" the own check. Gate copies moved the
@@ -166,13 +166,13 @@ with its figures.
 
 Own checks on run 14 (``make check-own scan-sim``):
 
-================  ======  ==================================================
-check             result  figure
-================  ======  ==================================================
-reset state       pass    RTL and netlist, four-state and four random starts
-SLVT share        pass    24.15% of 105,036 cells against at most 28%
-clock skew        fail    109.3 ps at SS, 70.0 ps at FF against 60 ps
-clock-path slew   N/A     the SDC sets no clock-path transition limit
-freeze, broadcast pass    both corners
-scan shift        pass    16 chains, 23,790 scan flops, longest 1,487
-================  ======  ==================================================
+=================  ======  ==================================================
+check              result  figure
+=================  ======  ==================================================
+reset state        pass    RTL and netlist, four-state and four random starts
+SLVT share         pass    24.15% of 105,036 cells against at most 28%
+clock skew         fail    109.3 ps at SS, 70.0 ps at FF against 60 ps
+clock-path slew    N/A     the SDC sets no clock-path transition limit
+freeze, broadcast  pass    both corners
+scan shift         pass    16 chains, 23,790 scan flops, longest 1,487
+=================  ======  ==================================================

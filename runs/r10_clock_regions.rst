@@ -131,17 +131,17 @@ cycles, product registers of the lane multipliers.
 Own checks on run 15 (``make check-own check-own-fail scan-sim``, then
 ``make check-floorplan check-floorplan-fail`` from commit 7b3e6f1):
 
-================  ======  ==================================================
-check             result  figure
-================  ======  ==================================================
-reset state       pass    RTL and netlist, four-state and four random starts
-SLVT share        pass    15.53% of 102,159 cells against at most 28%
-clock skew        pass    48.2 ps at SS, 36.4 ps at FF against 60 ps
-clock-path slew   N/A     the SDC sets no clock-path transition limit
-freeze, broadcast pass    both corners
-utilization       pass    62.2% of the L core at the start
-scan shift        pass    16 chains, 23,790 scan flops, longest 1,487
-================  ======  ==================================================
+=================  ======  ==================================================
+check              result  figure
+=================  ======  ==================================================
+reset state        pass    RTL and netlist, four-state and four random starts
+SLVT share         pass    15.53% of 102,159 cells against at most 28%
+clock skew         pass    48.2 ps at SS, 36.4 ps at FF against 60 ps
+clock-path slew    N/A     the SDC sets no clock-path transition limit
+freeze, broadcast  pass    both corners
+utilization        pass    62.2% of the L core at the start
+scan shift         pass    16 chains, 23,790 scan flops, longest 1,487
+=================  ======  ==================================================
 
 Each own check failed as it must on its bad input: the
 reset check on the frozen tile, the SLVT share on a netlist of four cells
