@@ -142,3 +142,78 @@ Second reading
      - serious
      - Planes of at most 16 groups use a 16-plane index ring of 16 words.
      - ``test=gaps``, nx = 8 and ny = 1 with at least 12 planes
+
+Release review
+--------------
+
+Findings of the review of the hand-off set before release 1.0. Each names
+the file or run that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - closed by
+   * - F1
+     - The specification gives no floorplan, power grid or clock tree,
+       which the plan must hold.
+     - moderate
+     - A chapter on the outline, the macros' places and orientations, the
+       units, the pins, the placement regions and when they are removed,
+       the grid layer by layer and the clock tree with its aims and
+       figures.
+     - Elastic-wave stencil tile specification, section Floorplan, power
+       grid and clock tree
+   * - F2
+     - The README shows the freeze and broadcast timing report, one of the
+       two acceptance results, as "pass" without figures.
+     - moderate
+     - Its row gives the worst setup and hold slack of both groups at SS and
+       FF, with rows for the layers, the pin edges and the clock-path slew.
+     - README targets table; release record
+   * - F3
+     - The README gives the DRC deck's result without saying that the deck
+       ran on a sample of the die's windows.
+     - moderate
+     - The row says that the deck ran on 180 of the die's 900 windows of
+       10 um, beside the router's own check of the whole die.
+     - README targets table
+   * - F4
+     - The shift-mode SDC is missing from the hand-off set, and nothing
+       shows that the functional SDC stands alone.
+     - serious
+     - ``make views`` writes the SDC of each mode; ``make check-handoff``
+       times the hand-off set alone in a fresh session per mode and corner,
+       equal to the flow's final timing within 1 ps, and fails on the
+       project's own SDC and on a cut period; a sign-off fault plants a
+       ``source`` line in the built SDC.
+     - ``views/``; ``make check-handoff``, ``make check-handoff-fail``;
+       release record
+   * - F5
+     - The integration notes defer every figure to other files.
+     - moderate
+     - The notes give the outline, pins with coordinates, abutment edges,
+       keep-out, insertion delays, port arcs against their budgets, power,
+       supply and drop shares, resets, scan and the thin hold margin, each
+       with its run.
+     - Integration notes
+   * - F6
+     - The layout picture shows the routed wires so densely that neither
+       the macros, the channels nor the units can be seen.
+     - minor
+     - A floorplan picture, written by ``make picture`` from the release
+       layout: macros with names, cells coloured by unit, pins by bus, the
+       notch, no wiring.
+     - ``runs/layout.png``, ``scripts/floorplan_picture.py``
+   * - F7
+     - The hand-off LEF blocked every layer over the bounding square,
+       notch included, so the top level could neither place the router in
+       the notch nor route there.
+     - serious
+     - The views step cuts each obstruction over the bounding square to the
+       two rectangles of the L.
+     - ``views/ewt_tile.lef``, commit f7c95bd

@@ -207,12 +207,12 @@ reaches a frozen pipeline.
 Clocks, resets and modes
 ------------------------
 
-=============  =========  ==============================  ==========================
-clock          port       period                          domain
-=============  =========  ==============================  ==========================
-core           ``clk``    0.714 ns (1.40 GHz)             everything but the register port
-register port  ``reg_clk``10 ns, asynchronous             register port handshake
-=============  =========  ==============================  ==========================
+=============  ===========  ==============================  ================================
+clock          port         period                          domain
+=============  ===========  ==============================  ================================
+core           ``clk``      0.714 ns (1.40 GHz)             everything but the register port
+register port  ``reg_clk``  10 ns, asynchronous             register port handshake
+=============  ===========  ==============================  ================================
 
 Setup uncertainty is 21 ps and hold uncertainty 8 ps. The modes are
 ``func`` and ``shift``, in which both clocks run at 100 MHz with
@@ -291,3 +291,226 @@ cycles), whose words are written back in free cycles of their macro.
 Plane q is offered to stream out once stress on plane q + 4 has issued all
 of its reads, and its ring slot is granted to stream in again once stream
 out has read it.
+
+Floorplan, power grid and clock tree
+------------------------------------
+
+This chapter gives the physical plan of the tile. Coordinates are in um
+from the die's southwest corner. Every figure is that of run 15, the
+layout of the release, unless another run is named; the run table and run
+records hold the history of each choice.
+
+Outline
+~~~~~~~
+
+The die is a square of side S = 293.76 um with its northeast quarter,
+146.88 um by 146.88 um, cut away for the router. The core stands 2.16 um
+inside every edge, the notch's included, so it is an L of 62,202 um2. The
+starting utilization is the synthesized cell area (13,947 um2 at LANES = 2)
+plus the macro area (24,730 um2) over the core's area. 62% asks for a side
+of 294.18 um; S is the nearest multiple of the 2.16 um macro grid (eight
+cell rows), 136 of them, and gives 62.2%. The outline was fixed at RTL
+freeze, and the bounding square's area, 86,294.9 um2, is a locked limit.
+
+Macros
+~~~~~~
+
+===================  ==============  =================================  ============
+group                macro, count    place (lower left)                 orientation
+===================  ==============  =================================  ============
+south window banks   256x128, 10     banks 0 to 4, y = 2.16,            macro 0 MY,
+                                     x = 63.828 + 45.576 k              macro 1 R0
+north window banks   256x128, 6      banks 5 to 7, y = 207.36,          macro 0 MY,
+                                     x = 2.16 + 48.546 k                macro 1 R0
+material index       256x64, 1       (2.16, 101.52)                     MY
+material table       64x256, 1       (2.16, 144.72)                     MY
+===================  ==============  =================================  ============
+
+The fakeram macros have all their signal pins on the left edge in M4. Each
+bank is a pair, macro 0 mirrored (MY) and macro 1 unturned (R0), 28.728 um
+apart, so that both pin edges face a channel of 12.0 um between them. The
+channel holds the bank's input register, mux and capture register: the
+read-cycle budget gives the bank mux and its wire to the capture register
+60 ps, which a register beside both pin edges meets. Five banks stand on the
+south edge, flush with the core's east edge at x = 291.6, with their
+channels open to the north; the row ends 63.8 um from the west edge, and
+that gap carries the south pins. The notch takes the northeast, so the
+other three banks stand on the north edge of the west arm, spread over it,
+with their channels open to the south. Every channel thus opens toward the
+middle of the L, where the read buses meet the alignment network.
+
+The material SRAMs stand on the west edge midway between the two rows,
+mirrored so that their pins face east, toward the update unit that reads
+them; the index macro is below the table, 1.2 um apart. Every macro is
+placed on the 0.054 um site grid across and the 2.16 um row grid up, and
+is fixed (FIRM) before placement. Rows are cut around the macros with a
+halo of 1.08 um, and taps stand every 25 um.
+
+Units
+~~~~~
+
+The placer puts the units by wire length and timing within the guides
+below (see the floorplan picture of the README, run 15):
+
+- the update unit fills the west arm between the material SRAMs and the
+  lanes, and the southwest corner above the south pins;
+- the two derivative lanes lie in the middle of the west arm, between the
+  update unit and the inner corner;
+- the sequencer and registers (control) lie at the inner corner of the L,
+  in the middle of the banks whose addresses they drive;
+- the alignment network lies in the south arm, east of the inner corner and
+  above the south banks' channel mouths;
+- stream in lies along the notch's vertical edge, stream out at the east
+  end of its horizontal edge;
+- each bank's mux, capture and write registers stay in its channel.
+
+The plan first put the alignment network and the lanes at the inner corner
+under a guide of about 10,000 um2. Global routing then overflowed on 11,084
+gcell edges and detoured the clock through the packed region (run 3); with
+the guide off the overflow fell to 141 edges (run records, the guide at the
+inner corner). The network is left to the placer, which puts it beside the
+corner in the south arm, the arm that holds five of the eight banks.
+
+Pins
+~~~~
+
+=====================================  =========================================  ======  ===========
+pins                                   edge, span                                 layer   pitch
+=====================================  =========================================  ======  ===========
+``plane_in_*`` (67)                    notch's inner vertical edge, x = 146.88,   M4      0.672 to
+                                       y = 157.2 to 203.0                                 0.720
+``plane_out_*`` (67)                   notch's inner horizontal edge,             M5      1.968 to
+                                       y = 146.88, x = 157.9 to 288.8                     2.016
+``reg_*``, ``scan_*``, ``test_mode``,  south edge, y = 0, x = 2.3 to 61.6         M5      0.480 to
+``rst_n``, ``clk``                                                                        0.528
+=====================================  =========================================  ======  ===========
+
+Valid, ready and last of each stream sit between data bits 31 and 32, so
+that the router reaches every bit of a bus with straight wires. The stream
+pins stand 0.1 um back from the notch edge, since the router takes the notch
+for an obstruction. Pins across a vertical edge are on M4 and across a
+horizontal edge on M5, 0.024 um wide and 0.24 um long, on the tracks of
+their layer. The integration notes give the first and last pin of each bus.
+
+Placement regions and guides
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 48 24
+
+   * - region
+     - kind
+     - area
+     - cells
+   * - ``g_bank[k]``
+     - exclusive
+     - each bank's channel between its two macros' halos, 9.85 um by 84 um
+     - the bank's mux, capture and write registers
+   * - channel mouths
+     - soft blockage
+     - 6.48 um along the south row's top (y = 86.16 to 92.64) and the north
+       row's foot (y = 200.88 to 207.36)
+     - none
+   * - ``g_row[0]``
+     - inclusive
+     - 80 um by 12 um beyond the south mouths, centred on the middle of the
+       row's channels (x = 137.7 to 217.7, y = 92.64 to 104.64)
+     - the south row's write data copies
+   * - ``g_row[1]``
+     - inclusive
+     - 80 um by 12 um beyond the north mouths (x = 33.4 to 113.4,
+       y = 188.88 to 200.88)
+     - the north row's write data copies
+   * - ``corner``
+     - inclusive
+     - an L at the inner corner: x = 106.9 to 176.9 from y = 100.6 up to the
+       notch, and x = 106.9 to 144.7 from the notch up to y = 176.9
+     - control
+   * - alignment network
+     - padding
+     - one site beside each cell, for pin access
+     - the alignment network
+
+The regions hold their units through placement and repair. They are removed
+at the start of the tree step, together with their groups: the tree's new
+cells belong to no group, and with the regions kept the legalizer pushed
+them to the regions' edges, up to 70 um from the registers that they clock,
+and the arrival spread reached 109 ps at SS (run 14). With the regions
+removed it is 48.2 ps (run 15). The soft blockages and the padding stay.
+
+Power grid
+~~~~~~~~~~
+
+=====  ===========================  ========  ==========  ======================================
+layer  shape                        width     pitch       connects to
+=====  ===========================  ========  ==========  ======================================
+M1     rails along the cell rows    0.018     row         M2
+M2     rails along the cell rows    0.018     row         M5
+M5     strap pairs (VDD, VSS),      0.216     2.7         M6, and the macros' M4 supply pins
+       spacing 0.072, offset 0.3
+M6     strap pairs, spacing 0.096,  0.288     5.4         M7 (cut pitch 0.08)
+       offset 0.513
+M7     straps, offset 5.4           0.544     10.8        M6 and M8 (cut pitch 0.08)
+M8     mesh, offset 5.4, to the     1.6       21.6        M9 (cut pitch 0.114)
+       die edge
+M9     mesh, offset 5.4, to the     1.6       21.6        the block's supply pins
+       die edge
+=====  ===========================  ========  ==========  ======================================
+
+Widths and pitches are in um; each pitch holds one strap of each rail. M6
+and M8 run the same way, so the M7 straps cross both and carry the current
+between them; the cut pitches keep the cuts above M6 at the deck's 45 nm
+spacing. M5 and M6 straps run over the macros too, and each macro's M4
+supply pins meet the M5 straps within a halo of 1.08 um. The M8 and M9
+mesh covers the whole L, and the M9 straps are the block's supply pins.
+
+The static drop assumes bumps of each rail 43.2 um apart, each fed over the
+M9 strap under its 16 um pad (five points 4 um apart), 2.5 mW per window
+SRAM and 1 mW per other macro: 1.89% on VDD and 1.38% on VSS at sign-off
+(run 15, sign-off run R10), against 3% per rail. A grid with M7 straps at
+21.6 um dropped 3.18% and 3.60% (run 12).
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the south edge at x = 61.6 and drives a root buffer
+(BUFx16f) and a tree of BUFx4, BUFx8 and BUFx12f buffers, all SLVT, routed
+on M4 to M7 and estimated on M5. Below the root stand eleven stage clock
+gates (ICGx2), one for each freeze domain: the window banks (three gates),
+the alignment network, each lane, the update unit, the material table,
+stream in, stream out and the control unit. Each gate's enable comes from
+the freeze replica of its stage (``u_ctrl.freeze_*``), a flop loaded from
+the port flop ``ready_q`` as the freeze section says, OR the core reset.
+Below the stage gates stand the 1,160 enable clock gates that synthesis
+infers from register enables (584 in the update unit, 330 in the alignment
+network, 136 in stream in, 94 in stream out, 16 in control), and the
+registers and macros. ``reg_clk`` enters on the south edge at x = 8.9 and
+clocks the 87 flops of the register port and the scan lockup latch through
+its own small tree and seven enable gates.
+
+===============================  ============  =====================================
+figure                           aim           run 15
+===============================  ============  =====================================
+arrival spread at the core's     60 ps         48.2 ps at SS, 36.4 ps at FF
+registers and SRAMs                            (23,721 sinks)
+related-register skew            40 ps         tree builder's bound
+port registers from their mean   35.7 ps       20.1 ps at SS (sign-off, R10)
+tree slew                        60 ps         32.0 ps worst at sign-off (R10)
+sink slew                        50 ps         46.7 ps worst in the flow's report
+tree buffers and wire            none          1,445 buffers, 45,393 um
+insertion delay of clk           none          262.7 to 310.9 ps at SS,
+                                               173.5 to 209.8 ps at FF
+insertion delay of reg_clk       none          80.5 to 86.1 ps at SS,
+                                               48.9 to 52.0 ps at FF
+===============================  ============  =====================================
+
+The tree is built after placement with the placement regions removed, with
+sinks clustered in groups of at most 12 within 25 um, so that the slew at
+the register pins stays inside the kit's limit at SS. The replica-to-enable
+paths have 191.2 ps of setup slack at SS, the tightest path of the freeze
+group (the project's timing report of the freeze and broadcast paths).
+After routing, the ECO step balances the routed tree toward an aim of
+55 ps in the flow's own measure, and keeps its edits only if their reroute
+stays free of slew, capacitance and slack misses; on run 15 the flow's
+spread was 50.5 ps, and the step made no edit.
