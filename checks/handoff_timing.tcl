@@ -62,15 +62,8 @@ if {![llength $reference]} {
 }
 
 # a fresh session: the kit's and the macros' Liberty of this corner only
-set tag [dict get $corners $corner]
-foreach flavor $threshold_flavors {
-  foreach family $cell_libraries {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list % ${flavor}_$tag] $family]
-  }
-}
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source checks/corner_liberty.tcl
+read_corner_liberty $platform [dict get $corners $corner]
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(DESIGN_NAME)
 read_spef $::env(HANDOFF_SPEF)

@@ -20,14 +20,8 @@ foreach lef $cell_lefs {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
-foreach flavor $threshold_flavors {
-  foreach family $cell_libraries {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list % ${flavor}_$corner] $family]
-  }
-}
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source checks/corner_liberty.tcl
+read_corner_liberty $platform $corner
 read_def $::env(TIMING_DEF)
 read_spef $::env(TIMING_SPEF)
 
