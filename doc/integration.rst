@@ -331,8 +331,8 @@ the kit's scan flop has only an inverted output; the shift simulation
 (``make scan-sim``) flushes every chain.
 
 Shift mode: ``scan_en`` and ``test_mode`` high, both resets held high
-(inactive), and both clocks at 100 MHz; ``test_mode`` also bypasses the
-reset synchronizers and opens every clock gate. The shift-mode constraints
+(inactive), and both clocks at 100 MHz; ``scan_en`` also opens every clock
+gate, and ``test_mode`` bypasses the reset synchronizers. The shift-mode constraints
 hold those conditions by case analysis. In functional operation
 ``scan_en`` and ``test_mode`` must be low, and ``scan_in`` may be left low.
 

@@ -496,8 +496,12 @@ arrival spread at the core's     60 ps         48.2 ps at SS, 36.4 ps at FF
 registers and SRAMs                            (23,721 sinks)
 related-register skew            40 ps         tree builder's bound
 port registers from their mean   35.7 ps       20.1 ps at SS (sign-off, R10)
-tree slew                        60 ps         32.0 ps worst at sign-off (R10)
-sink slew                        50 ps         46.7 ps worst in the flow's report
+tree slew at SS                  60 ps         101.1 ps worst, at the input of a leaf
+                                               buffer behind an alignment-network gate;
+                                               11 pins over 60 ps (clock slew report
+                                               against the aim)
+sink slew                        50 ps         46.7 ps worst at SS in the flow's report
+clock slew at sign-off (TT)      60 ps         32.0 ps (R10)
 tree buffers and wire            none          1,445 buffers, 45,393 um
 insertion delay of clk           none          262.7 to 310.9 ps at SS,
                                                173.5 to 209.8 ps at FF
@@ -507,7 +511,12 @@ insertion delay of reg_clk       none          80.5 to 86.1 ps at SS,
 
 The tree is built after placement with the placement regions removed, with
 sinks clustered in groups of at most 12 within 25 um, so that the slew at
-the register pins stays inside the kit's limit at SS. The replica-to-enable
+the register pins stays inside the kit's limit at SS. The tree builder's
+slew aim of 60 ps is not met everywhere at SS: eleven pins of the core
+clock's tree, buffer inputs and gate outputs, most of them behind the
+alignment network's gates, stand at 60.2 to 101.1 ps. The kit's limit is
+320 ps, and the constraints set no clock-path limit; the register and SRAM
+clock pins stay under the sink aim. The replica-to-enable
 paths have 191.2 ps of setup slack at SS, the tightest path of the freeze
 group (the project's timing report of the freeze and broadcast paths).
 After routing, the ECO step balances the routed tree toward an aim of
