@@ -40,5 +40,9 @@ for cell in layout.each_cell():
 if missing:
     sys.exit("merge: no layout for cells " + " ".join(sorted(missing)))
 
-layout.write(gds_file)
+# no write times in the library and structure headers, so that a rebuild gives the same bytes
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"merge: wrote {gds_file}, top cell {top.name}, {layout.cells()} cells")
