@@ -249,7 +249,7 @@ Hold on ``plane_out_tready``
 ----------------------------
 
 The thinnest hold margin of the tile is the input path from
-``plane_out_tready`` at FF: +3.8 ps at sign-off (R10, with minimum RC) and
+``plane_out_tready`` at FF: +3.8 ps at sign-off (R10 and R11) and
 +7.0 ps in the flow's final timing with the hand-off constraints. The input
 enters through its port buffer and an AND5 into ``u_stream_out.pass_done``,
 57.6 ps in all, whose clock arrives 204.3 ps after the clock pin; the
@@ -365,6 +365,7 @@ shift   SS      +385.9           +19.0
 shift   FF      +557.9           +6.2
 ======  ======  ===============  ===============
 
-These are the flow's figures, with one extraction of the routed metal for
-both corners. Sign-off extracts each corner with its own rules and gives
-+11.6 ps setup at SS and +3.8 ps hold at FF (R10).
+These are the flow's figures, with the flow's extraction of the routed
+metal for both corners. Sign-off extracts the routed metal itself, also
+with one set of rules for both corners, and its own timer gives +11.6 ps
+setup at SS and +3.8 ps hold at FF (R10, R11).

@@ -29,6 +29,7 @@ run  LANES    side (um)  reached    WNS     TNS    hold WNS  DRC    overfl  area
 13   2        293.76     final      +10.8   0      +5.7      0      0       13,947  R09
 14   2        293.76     final      +11.0   0      +6.3      0      0       13,947  R09
 15   2        293.76     final      +6.6    0      +6.2      0      0       13,947  R10
+16   2        293.76     final      +6.6    0      +6.2      0      0       13,947  R11
 ===  =======  =========  =========  ======  =====  ========  =====  ======  ======  ==========
 
 Run 8 stopped in legalization. Runs 7 to 9 and 12 ran at six threads.
@@ -37,7 +38,9 @@ c9d53d5; in run 13 the ECO's incremental route of the clock balancing
 edits left 95 gcell edges over capacity, with free tracks, and the router 0
 markers. Run 14 is commit f22a1f3 from the ECO on, on run 13's routed
 design. Run 15 is commit ebdd249 from the tree step on, on run 14's
-placement, which the clean build repeats. Run 10 is the clean
+placement, which the clean build repeats. Run 16 is the clean build of
+commit d8fa74d, release 1.0, from an empty build folder: its placed,
+routed and final DEF, netlist and SPEF equal run 15's byte for byte. Run 10 is the clean
 build of commit c2afbef, with the corner guide above the write copies; its
 shorts stopped extraction.
 
