@@ -7,8 +7,13 @@ if {$mode ni {func shift}} {
 }
 
 # clocks
+# the core period of the speed grade in ps, 714 (1.40 GHz) unless CORE_PERIOD names another
+set core_period 714
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 if {$mode eq "func"} {
-  create_clock -name clk -period 714 [get_ports clk]
+  create_clock -name clk -period $core_period [get_ports clk]
 } else {
   create_clock -name clk -period 10000 [get_ports clk]
 }
@@ -102,8 +107,8 @@ set_output_delay {*}$core_clock -min 0 $scan_outputs
 # clk and reg_clk are asynchronous. The register port passes toggles through
 # two-flop synchronizers and holds its words until the toggle is seen, so each
 # crossing is bounded to one core period and has no hold check.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 714 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
@@ -111,6 +116,6 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 if {$mode eq "func"} {
   # both resets are asynchronous inputs, each taken by two flops of its own
   # domain, so they are bounded to one core period and have no hold check.
-  set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
   set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 }
