@@ -85,7 +85,11 @@ receiver may hold ``plane_out_tready`` low until it sees valid.
 
 ``plane_in_tready`` is high only while a started pass still expects beats
 and the input buffer has room. It is low while the core is in reset (see
-Resets) and while the pipeline is frozen (see Freeze).
+Resets) and while the pipeline is frozen (see Freeze). The tile decides
+tready before it sees whether the beat offered at the current edge is
+taken, and counts it as taken. When only one beat is still owed, or the
+buffer has room for one beat only, tready is therefore high at every second
+edge at most until the sender presents the beat.
 The sender must present exactly ``nz * G * 19`` beats for each accepted
 start. The beats of a queued pass may follow the last beat of the running
 pass directly.

@@ -204,6 +204,55 @@ the tile is idle and frozen. Each clock gate's enable is the replica's
 ``run`` OR the core reset, and the replicas reset to run, so a reset always
 reaches a frozen pipeline.
 
+Stream ports
+------------
+
+The stream budgets leave the tile 375 ps of a port path at 0.625 ns, so
+every stream input ends at a register and every stream output leaves one,
+with at most one gate between.
+
+Stream in takes ``plane_in_tdata``, ``plane_in_tvalid`` and
+``plane_in_tlast`` into pin registers on its gated clock at every edge,
+together with a copy of ``plane_in_tready``. The pin registers hold a taken
+beat when both copies are high. ``plane_in_tready`` is the ready register
+masked by the core reset, and it is high only before an edge that the gated
+clock keeps, because the ready register and the stream-in clock gate load
+the same ``run`` at the edge before. The pin registers therefore see every
+transfer, and frozen edges, at which tready is low, neither take nor lose a
+beat. While the core is in reset, tready is low and its copy marks no beat
+as taken.
+
+A beat transferred at edge E is in the pin registers after E and enters the
+input buffer at the next gated edge, E + 1 when the pipeline runs, one edge
+later than a beat taken straight into the buffer. The ready register
+decides at E for the transfer at E + 1 without seeing whether a beat is
+taken at E, so it counts one whenever tready is high at E. With F the
+buffer's count, P one when the pin registers hold a taken beat and R the
+tready at E, tready is high at E + 1 only if
+
+- ``run`` is high,
+- F + P + R is at most 19, so that the buffer's 20 entries take the beats of
+  E and E + 1, and
+- the started passes still owe a beat after the F + P + R beats already
+  taken or counted, which near a pass's end is read from the beat count
+  within the last group of the last plane.
+
+The buffer keeps its 20 entries, because the pin register holds the beat
+that the buffer held before, and the rate in the workload run is unchanged.
+
+Stream out drives ``plane_out_tdata``, ``plane_out_tlast`` and the valid
+register from registers beside the pins. ``plane_out_tready`` feeds the
+freeze port flop and a single gate, ``tready | !valid``, which is the load
+enable of the output registers. All they load is computed before the edge:
+the next beat is picked from the skid buffer by a one-hot select that
+advances with the beat count. ``plane_out_tvalid`` is the valid register
+gated by a reset synchronizer of its own beside the pin, fed from
+``rst_n`` like the core's, so it enters and leaves reset at the same edges
+as the core. The read stage keeps its room flags one edge ahead, from the
+read count and the beat count of the edge before, which can only understate
+the room, and it carries each word's last-of-plane and last-of-pass tags
+with the read data instead of writing them at the grant.
+
 Clocks, resets and modes
 ------------------------
 
@@ -275,18 +324,58 @@ output plane               66 cycles free for 9 stream reads
 
 At one lane the slot is twice as long for the same accesses. Write-backs,
 stream writes and stream reads take the cycles that the table leaves free,
-in that order of priority. At three lanes a slot needs 53 cycles against
-the ideal 48, because the schedule does not reuse x words between groups,
-so three lanes run at about 90% of their ideal rate.
+in that order of priority. At three lanes a slot needs 56 cycles against
+the ideal 48, because the schedule does not reuse x words between groups
+and in a shorter slot the old-word reads find no free port cycle before
+their drains, so three lanes run at about 86% of their ideal rate.
 
 A read reaches the tap buffers six cycles after its table cycle (command
 register, bank input register, macro, capture register, read register at the
 hub, tap buffer). A depth read skips the bank mux and its read register, so
-it reaches the depth buffer after five. The
-selected taps pass a broadcast register at each lane's input, the lane takes
-12 cycles, and the results are gathered per cell and drained one cell per
-cycle into the velocity, normal and shear update pipelines (12, 12 and 9
-cycles), whose words are written back in free cycles of their macro.
+it reaches the depth buffer after five. The selected taps pass a broadcast
+register at each lane's input, and the results are gathered per cell and
+drained one cell per cycle into the velocity, normal and shear update
+pipelines, whose words are written back in free cycles of their macro.
+
+Every pipeline depth is composed of the depths of the arithmetic units, and
+the schedule generator takes those from the units' own sources and refuses a
+pipeline whose stated latency differs from their sum.
+
+================================  =======  ===========================================
+unit                              cycles   composition
+================================  =======  ===========================================
+binary32 add                      4
+binary16 product                  3        4 with the operand registers of a lane
+binary16 by binary32 product      4
+rounding to binary16              2
+derivative lane                   16       product with operand registers, three adds
+velocity update                   18       three adds, product, rounding
+normal stress update              18       product, three adds, rounding
+shear stress update               14       two adds, product, rounding
+================================  =======  ===========================================
+
+From these depths and the read latencies the generator searches, for each
+lane count, the shortest slot whose reads, old words, coefficients and
+write-backs fit, and writes it with the constants below into the control.
+The consume delay is the table cycle of a slot's first tap selection, and the
+material read is the cycle in which the slot's index words are read.
+
+=====  ======  =============  =============  ==========
+lanes  slot    consume delay  material read  stress lag
+=====  ======  =============  =============  ==========
+1      144     8              5              1
+2      72      12             13             2
+3      56      14             11             2
+=====  ======  =============  =============  ==========
+
+The stress lag D is the number of group slots by which stress trails
+velocity. The generator replays the drains and the write-back port over
+back-to-back slots and takes the smallest D for which the last velocity word
+of a group is written before stress reads that group of plane z + 4 in its
+depth reads. At two lanes that word is written in cycle 121 after its slot
+starts, and stress reads it in cycle 116 with D = 1 and in cycle 188 with
+D = 2. The generator also checks that every word of a slot is complete before
+its slot's descriptor is reused four slots later.
 
 Plane q is offered to stream out once stress on plane q + 4 has issued all
 of its reads, and its ring slot is granted to stream in again once stream

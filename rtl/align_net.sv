@@ -21,11 +21,11 @@ module align_net #(
   input  logic [LANES-1:0]             lane_valid,
   input  logic [LANES-1:0][1:0]        lane_axis,
   input  logic [LANES-1:0][TAG_W-1:0]  lane_tag,
-  input  logic [LANES-1:0][7:0][2:0]   lane_cell,
-  input  logic [LANES-1:0][7:0][3:0]   lane_offset,
-  input  logic [LANES-1:0][7:0][2:0]   lane_rotate,
-  input  logic [LANES-1:0][7:0][2:0]   lane_kind,
-  input  logic [LANES-1:0][7:0]        lane_stress,
+  input  logic [LANES-1:0][2:0]        lane_cell,
+  input  logic [LANES-1:0][3:0]        lane_offset,
+  input  logic [LANES-1:0][2:0]        lane_rotate,
+  input  logic [LANES-1:0][2:0]        lane_kind,
+  input  logic [LANES-1:0]             lane_stress,
   input  logic [191:0]                 coefficients,
   output logic [LANES-1:0]             tap_valid,
   output logic [LANES-1:0][TAG_W-1:0]  tap_tag,
@@ -71,8 +71,7 @@ module align_net #(
     end
   end
 
-  // tap selection per lane: the lane's cell of every word first, then the taps;
-  // copy k of the selects serves word k and tap k
+  // tap selection per lane: the lane's cell of every word first, then the taps
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [23:0][15:0] span;
     logic [7:0][15:0]  column_cells;
@@ -87,11 +86,32 @@ module align_net #(
     logic [7:0][2:0]   kind;
     logic [7:0]        stress;
 
-    assign cell_index = lane_cell[lane];
-    assign offset = lane_offset[lane];
-    assign rotate = lane_rotate[lane];
-    assign kind = lane_kind[lane];
-    assign stress = lane_stress[lane];
+    logic              select_valid;
+    logic [1:0]        select_axis;
+    logic [TAG_W-1:0]  select_tag;
+
+    // The selects arrive a cycle early from the control and are registered
+    // here, one copy for each word and tap, so that the selection starts from
+    // local flops.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        select_valid <= 1'b0;
+      end else begin
+        select_valid <= lane_valid[lane];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      select_axis <= lane_axis[lane];
+      select_tag <= lane_tag[lane];
+      for (int copy = 0; copy < 8; copy++) begin
+        cell_index[copy] <= lane_cell[lane];
+        offset[copy] <= lane_offset[lane];
+        rotate[copy] <= lane_rotate[lane];
+        kind[copy] <= lane_kind[lane];
+        stress[copy] <= lane_stress[lane];
+      end
+    end
 
     always_comb begin
       for (int w = 0; w < 3; w++) begin
@@ -135,14 +155,14 @@ module align_net #(
       if (rst) begin
         tap_valid[lane] <= 1'b0;
       end else begin
-        tap_valid[lane] <= lane_valid[lane];
+        tap_valid[lane] <= select_valid;
       end
     end
 
     logic [63:0] axis_coef;
 
     always_comb begin
-      case (lane_axis[lane])
+      case (select_axis)
         2'd0: axis_coef = coefficients[63:0];
         2'd1: axis_coef = coefficients[127:64];
         default: axis_coef = coefficients[191:128];
@@ -150,7 +170,7 @@ module align_net #(
     end
 
     always_ff @(posedge clk) begin
-      tap_tag[lane] <= lane_tag[lane];
+      tap_tag[lane] <= select_tag;
       taps[lane] <= selected;
       tap_coef[lane] <= axis_coef;
     end

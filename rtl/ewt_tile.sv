@@ -162,11 +162,11 @@ module ewt_tile #(
   logic [LANES-1:0]             lane_valid;
   logic [LANES-1:0][1:0]        lane_axis;
   logic [LANES-1:0][TAG_W-1:0]  lane_tag;
-  logic [LANES-1:0][7:0][2:0]   lane_cell;
-  logic [LANES-1:0][7:0][3:0]   lane_offset;
-  logic [LANES-1:0][7:0][2:0]   lane_rotate;
-  logic [LANES-1:0][7:0][2:0]   lane_kind;
-  logic [LANES-1:0][7:0]        lane_stress;
+  logic [LANES-1:0][2:0]        lane_cell;
+  logic [LANES-1:0][3:0]        lane_offset;
+  logic [LANES-1:0][2:0]        lane_rotate;
+  logic [LANES-1:0][2:0]        lane_kind;
+  logic [LANES-1:0]             lane_stress;
   logic [LANES-1:0]             tap_valid;
   logic [LANES-1:0][TAG_W-1:0]  tap_tag;
   logic [LANES-1:0][7:0][15:0]  taps;
@@ -390,6 +390,8 @@ module ewt_tile #(
     .clk              (stream_out_clk),
     .clk_free         (clk),
     .rst              (rst),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .groups           (groups),
     .so_req           (so_req),
     .so_slot          (so_slot),

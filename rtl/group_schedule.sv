@@ -7,660 +7,659 @@ module group_schedule #(
   output logic [7:0] frame_last,
   output logic [7:0] consume_delay,
   output logic [7:0] material_cycle,
-  output logic [9:0] velocity_op,
-  output logic [9:0] stress_op,
-  output logic       depth_op
+  output logic [2:0] stress_lag,
+  output logic [9:0] velocity_next,
+  output logic [9:0] stress_next,
+  output logic       depth_next
 );
 
-  // an op is {valid, old word, type or field, word}, and a depth read takes both ports
+  // The ops are those of the cycle after cycle, and of cycle 0 after the
+  // last, so that the control can register them before they are issued.
+  // An op is {valid, old word, type or field, word}, and a depth read takes both ports.
   if (LANES == 1) begin : g_lanes_1
+    // lane latency 16, update latencies 18, 18 and 14
     assign frame_last = 8'd143;
     assign consume_delay = 8'd8;
-    assign material_cycle = 8'd1;
+    assign material_cycle = 8'd5;
+    assign stress_lag = 3'd1;
 
     always_comb begin
-      velocity_op = 10'd0;
-      stress_op = 10'd0;
-      depth_op = 1'b0;
+      velocity_next = 10'd0;
+      stress_next = 10'd0;
+      depth_next = 1'b0;
       case (cycle)
         8'd0: begin
-          velocity_op = {1'b1, 1'b0, 5'd0, 3'd0};
-          stress_op = {1'b1, 1'b0, 5'd3, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd0, 3'd1};
+          stress_next = {1'b1, 1'b0, 5'd3, 3'd1};
         end
         8'd1: begin
-          velocity_op = {1'b1, 1'b0, 5'd0, 3'd1};
-          stress_op = {1'b1, 1'b0, 5'd3, 3'd1};
+          velocity_next = {1'b1, 1'b0, 5'd0, 3'd2};
+          stress_next = {1'b1, 1'b0, 5'd3, 3'd2};
         end
         8'd2: begin
-          velocity_op = {1'b1, 1'b0, 5'd0, 3'd2};
-          stress_op = {1'b1, 1'b0, 5'd3, 3'd2};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd0};
         end
         8'd3: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd0};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd1};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd1};
         end
         8'd4: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd1};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd1};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd2};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd2};
         end
         8'd5: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd2};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd2};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd3};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd3};
         end
         8'd6: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd3};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd3};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd4};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd4};
         end
         8'd7: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd4};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd4};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd5};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd5};
         end
         8'd8: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd5};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd5};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd6};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd6};
         end
         8'd9: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd6};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd6};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd7};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd7};
         end
         8'd10: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd7};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd7};
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd2, 3'd0};
         end
         8'd11: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd2, 3'd0};
+          velocity_next = {1'b1, 1'b1, 5'd0, 3'd0};
+          stress_next = {1'b1, 1'b1, 5'd3, 3'd0};
         end
         8'd12: begin
-          velocity_op = {1'b1, 1'b1, 5'd0, 3'd0};
-          stress_op = {1'b1, 1'b1, 5'd3, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd6, 3'd0};
+          stress_next = {1'b1, 1'b1, 5'd4, 3'd0};
         end
         8'd13: begin
-          velocity_op = {1'b1, 1'b0, 5'd6, 3'd0};
-          stress_op = {1'b1, 1'b1, 5'd4, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd6, 3'd1};
+          stress_next = {1'b1, 1'b1, 5'd5, 3'd0};
         end
         8'd14: begin
-          velocity_op = {1'b1, 1'b0, 5'd6, 3'd1};
-          stress_op = {1'b1, 1'b1, 5'd5, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd6, 3'd2};
+          stress_next = {1'b1, 1'b1, 5'd7, 3'd0};
         end
         8'd15: begin
-          velocity_op = {1'b1, 1'b0, 5'd6, 3'd2};
-          stress_op = {1'b1, 1'b1, 5'd7, 3'd0};
-        end
-        8'd16: begin
-          stress_op = {1'b1, 1'b1, 5'd8, 3'd0};
+          stress_next = {1'b1, 1'b1, 5'd8, 3'd0};
         end
         8'd17: begin
-          stress_op = {1'b1, 1'b1, 5'd6, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd0};
         end
         8'd18: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd1};
         end
         8'd19: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd1};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd2};
+          stress_next = {1'b1, 1'b1, 5'd6, 3'd0};
         end
         8'd20: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd2};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd3};
         end
         8'd21: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd3};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd4};
         end
         8'd22: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd4};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd5};
         end
         8'd23: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd5};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd6};
         end
         8'd24: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd6};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd7};
         end
-        8'd25: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd7};
+        8'd26: begin
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd5, 3'd0};
         end
-        8'd27: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd5, 3'd0};
+        8'd33: begin
+          stress_next = {1'b1, 1'b0, 5'd9, 3'd0};
         end
         8'd34: begin
-          stress_op = {1'b1, 1'b0, 5'd9, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd9, 3'd1};
         end
         8'd35: begin
-          stress_op = {1'b1, 1'b0, 5'd9, 3'd1};
+          stress_next = {1'b1, 1'b0, 5'd9, 3'd2};
         end
-        8'd36: begin
-          stress_op = {1'b1, 1'b0, 5'd9, 3'd2};
-        end
-        8'd40: begin
-          velocity_op = {1'b1, 1'b1, 5'd1, 3'd0};
+        8'd41: begin
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd0};
         end
         8'd42: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd1};
         end
         8'd43: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd1};
+          velocity_next = {1'b1, 1'b1, 5'd1, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd2};
         end
         8'd44: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd2};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd3};
         end
         8'd45: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd3};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd4};
         end
         8'd46: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd4};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd5};
         end
         8'd47: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd5};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd6};
         end
         8'd48: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd6};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd7};
         end
-        8'd49: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd7};
+        8'd50: begin
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd8, 3'd0};
         end
-        8'd51: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd8, 3'd0};
+        8'd57: begin
+          velocity_next = {1'b1, 1'b0, 5'd12, 3'd0};
         end
         8'd58: begin
-          velocity_op = {1'b1, 1'b0, 5'd12, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd12, 3'd1};
         end
         8'd59: begin
-          velocity_op = {1'b1, 1'b0, 5'd12, 3'd1};
+          velocity_next = {1'b1, 1'b0, 5'd12, 3'd2};
         end
-        8'd60: begin
-          velocity_op = {1'b1, 1'b0, 5'd12, 3'd2};
+        8'd65: begin
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd0};
         end
         8'd66: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd1};
         end
         8'd67: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd1};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd2};
         end
         8'd68: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd2};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd3};
         end
         8'd69: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd3};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd4};
         end
         8'd70: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd4};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd5};
         end
         8'd71: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd5};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd6};
         end
         8'd72: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd6};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd7};
         end
-        8'd73: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd7};
+        8'd74: begin
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd11, 3'd0};
         end
-        8'd75: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd11, 3'd0};
+        8'd81: begin
+          stress_next = {1'b1, 1'b0, 5'd15, 3'd0};
         end
         8'd82: begin
-          stress_op = {1'b1, 1'b0, 5'd15, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd15, 3'd1};
         end
         8'd83: begin
-          stress_op = {1'b1, 1'b0, 5'd15, 3'd1};
+          stress_next = {1'b1, 1'b0, 5'd15, 3'd2};
         end
-        8'd84: begin
-          stress_op = {1'b1, 1'b0, 5'd15, 3'd2};
-        end
-        8'd88: begin
-          velocity_op = {1'b1, 1'b1, 5'd2, 3'd0};
+        8'd89: begin
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd0};
         end
         8'd90: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd1};
         end
         8'd91: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd1};
+          velocity_next = {1'b1, 1'b1, 5'd2, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd2};
         end
         8'd92: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd2};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd3};
         end
         8'd93: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd3};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd4};
         end
         8'd94: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd4};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd5};
         end
         8'd95: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd5};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd6};
         end
         8'd96: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd6};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd7};
         end
-        8'd97: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd7};
+        8'd98: begin
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd14, 3'd0};
         end
-        8'd99: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd14, 3'd0};
+        8'd122: begin
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd17, 3'd0};
         end
-        8'd123: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd17, 3'd0};
+        8'd143: begin
+          velocity_next = {1'b1, 1'b0, 5'd0, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd3, 3'd0};
         end
         default: begin
         end
       endcase
     end
   end else if (LANES == 2) begin : g_lanes_2
+    // lane latency 16, update latencies 18, 18 and 14
     assign frame_last = 8'd71;
     assign consume_delay = 8'd12;
-    assign material_cycle = 8'd9;
+    assign material_cycle = 8'd13;
+    assign stress_lag = 3'd2;
 
     always_comb begin
-      velocity_op = 10'd0;
-      stress_op = 10'd0;
-      depth_op = 1'b0;
+      velocity_next = 10'd0;
+      stress_next = 10'd0;
+      depth_next = 1'b0;
       case (cycle)
         8'd0: begin
-          velocity_op = {1'b1, 1'b0, 5'd0, 3'd0};
-          stress_op = {1'b1, 1'b0, 5'd3, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd0, 3'd1};
+          stress_next = {1'b1, 1'b0, 5'd3, 3'd1};
         end
         8'd1: begin
-          velocity_op = {1'b1, 1'b0, 5'd0, 3'd1};
-          stress_op = {1'b1, 1'b0, 5'd3, 3'd1};
+          velocity_next = {1'b1, 1'b0, 5'd0, 3'd2};
+          stress_next = {1'b1, 1'b0, 5'd3, 3'd2};
         end
         8'd2: begin
-          velocity_op = {1'b1, 1'b0, 5'd0, 3'd2};
-          stress_op = {1'b1, 1'b0, 5'd3, 3'd2};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd0};
         end
         8'd3: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd0};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd1};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd1};
         end
         8'd4: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd1};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd1};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd2};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd2};
         end
         8'd5: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd2};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd2};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd3};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd3};
         end
         8'd6: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd3};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd3};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd4};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd4};
         end
         8'd7: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd4};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd4};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd5};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd5};
         end
         8'd8: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd5};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd5};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd6};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd6};
         end
         8'd9: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd6};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd6};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd7};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd7};
         end
         8'd10: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd7};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd7};
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd2, 3'd0};
         end
         8'd11: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd2, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd6, 3'd0};
+          stress_next = {1'b1, 1'b1, 5'd3, 3'd0};
         end
         8'd12: begin
-          velocity_op = {1'b1, 1'b1, 5'd0, 3'd0};
-          stress_op = {1'b1, 1'b1, 5'd3, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd6, 3'd1};
+          stress_next = {1'b1, 1'b1, 5'd4, 3'd0};
         end
         8'd13: begin
-          velocity_op = {1'b1, 1'b0, 5'd6, 3'd0};
-          stress_op = {1'b1, 1'b1, 5'd4, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd6, 3'd2};
+          stress_next = {1'b1, 1'b1, 5'd5, 3'd0};
         end
         8'd14: begin
-          velocity_op = {1'b1, 1'b0, 5'd6, 3'd1};
-          stress_op = {1'b1, 1'b1, 5'd5, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd0};
+          stress_next = {1'b1, 1'b1, 5'd7, 3'd0};
         end
         8'd15: begin
-          velocity_op = {1'b1, 1'b0, 5'd6, 3'd2};
-          stress_op = {1'b1, 1'b1, 5'd7, 3'd0};
+          velocity_next = {1'b1, 1'b1, 5'd0, 3'd0};
         end
         8'd16: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd0};
-          stress_op = {1'b1, 1'b1, 5'd8, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd1};
         end
         8'd17: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd1};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd2};
         end
         8'd18: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd2};
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd5, 3'd0};
         end
         8'd19: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd5, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd3};
+          stress_next = {1'b1, 1'b1, 5'd8, 3'd0};
         end
         8'd20: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd3};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd4};
         end
         8'd21: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd4};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd5};
+          stress_next = {1'b1, 1'b0, 5'd9, 3'd0};
         end
         8'd22: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd5};
-          stress_op = {1'b1, 1'b0, 5'd9, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd6};
+          stress_next = {1'b1, 1'b0, 5'd9, 3'd1};
         end
         8'd23: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd6};
-          stress_op = {1'b1, 1'b0, 5'd9, 3'd1};
-        end
-        8'd24: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd7};
-          stress_op = {1'b1, 1'b0, 5'd9, 3'd2};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd7};
+          stress_next = {1'b1, 1'b0, 5'd9, 3'd2};
         end
         8'd25: begin
-          stress_op = {1'b1, 1'b1, 5'd6, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd0};
         end
         8'd26: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd1};
         end
         8'd27: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd1};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd2};
         end
         8'd28: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd2};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd3};
         end
         8'd29: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd3};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd4};
         end
         8'd30: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd4};
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd8, 3'd0};
         end
         8'd31: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd8, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd5};
         end
         8'd32: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd5};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd6};
         end
         8'd33: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd6};
+          velocity_next = {1'b1, 1'b0, 5'd12, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd7};
         end
         8'd34: begin
-          velocity_op = {1'b1, 1'b0, 5'd12, 3'd0};
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd7};
+          velocity_next = {1'b1, 1'b0, 5'd12, 3'd1};
+          stress_next = {1'b1, 1'b1, 5'd6, 3'd0};
         end
         8'd35: begin
-          velocity_op = {1'b1, 1'b0, 5'd12, 3'd1};
-        end
-        8'd36: begin
-          velocity_op = {1'b1, 1'b1, 5'd1, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd12, 3'd2};
         end
         8'd37: begin
-          velocity_op = {1'b1, 1'b0, 5'd12, 3'd2};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd0};
         end
         8'd38: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd1};
         end
         8'd39: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd1};
+          velocity_next = {1'b1, 1'b1, 5'd1, 3'd0};
         end
         8'd40: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd2};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd2};
         end
         8'd41: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd3};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd3};
         end
         8'd42: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd4};
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd11, 3'd0};
         end
         8'd43: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd11, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd4};
         end
         8'd44: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd5};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd5};
         end
         8'd45: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd6};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd6};
+          stress_next = {1'b1, 1'b0, 5'd15, 3'd0};
         end
         8'd46: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd7};
-          stress_op = {1'b1, 1'b0, 5'd15, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd7};
+          stress_next = {1'b1, 1'b0, 5'd15, 3'd1};
         end
         8'd47: begin
-          stress_op = {1'b1, 1'b0, 5'd15, 3'd1};
+          stress_next = {1'b1, 1'b0, 5'd15, 3'd2};
         end
-        8'd48: begin
-          stress_op = {1'b1, 1'b0, 5'd15, 3'd2};
+        8'd49: begin
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd0};
         end
         8'd50: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd1};
         end
         8'd51: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd1};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd2};
         end
         8'd52: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd2};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd3};
         end
         8'd53: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd3};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd4};
         end
         8'd54: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd4};
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd14, 3'd0};
         end
         8'd55: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd14, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd5};
         end
         8'd56: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd5};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd6};
         end
         8'd57: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd6};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd7};
         end
-        8'd58: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd7};
+        8'd63: begin
+          velocity_next = {1'b1, 1'b1, 5'd2, 3'd0};
         end
-        8'd60: begin
-          velocity_op = {1'b1, 1'b1, 5'd2, 3'd0};
+        8'd66: begin
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd17, 3'd0};
         end
-        8'd67: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd17, 3'd0};
+        8'd71: begin
+          velocity_next = {1'b1, 1'b0, 5'd0, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd3, 3'd0};
         end
         default: begin
         end
       endcase
     end
   end else if (LANES == 3) begin : g_lanes_3
-    assign frame_last = 8'd52;
+    // lane latency 16, update latencies 18, 18 and 14
+    assign frame_last = 8'd55;
     assign consume_delay = 8'd14;
-    assign material_cycle = 8'd10;
+    assign material_cycle = 8'd11;
+    assign stress_lag = 3'd2;
 
     always_comb begin
-      velocity_op = 10'd0;
-      stress_op = 10'd0;
-      depth_op = 1'b0;
+      velocity_next = 10'd0;
+      stress_next = 10'd0;
+      depth_next = 1'b0;
       case (cycle)
         8'd0: begin
-          velocity_op = {1'b1, 1'b0, 5'd0, 3'd0};
-          stress_op = {1'b1, 1'b0, 5'd3, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd0, 3'd1};
+          stress_next = {1'b1, 1'b0, 5'd3, 3'd1};
         end
         8'd1: begin
-          velocity_op = {1'b1, 1'b0, 5'd0, 3'd1};
-          stress_op = {1'b1, 1'b0, 5'd3, 3'd1};
+          velocity_next = {1'b1, 1'b0, 5'd0, 3'd2};
+          stress_next = {1'b1, 1'b0, 5'd3, 3'd2};
         end
         8'd2: begin
-          velocity_op = {1'b1, 1'b0, 5'd0, 3'd2};
-          stress_op = {1'b1, 1'b0, 5'd3, 3'd2};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd0};
         end
         8'd3: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd0};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd1};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd1};
         end
         8'd4: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd1};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd1};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd2};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd2};
         end
         8'd5: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd2};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd2};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd3};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd3};
         end
         8'd6: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd3};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd3};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd4};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd4};
         end
         8'd7: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd4};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd4};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd5};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd5};
         end
         8'd8: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd5};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd5};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd6};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd6};
         end
         8'd9: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd6};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd6};
+          velocity_next = {1'b1, 1'b0, 5'd1, 3'd7};
+          stress_next = {1'b1, 1'b0, 5'd4, 3'd7};
         end
         8'd10: begin
-          velocity_op = {1'b1, 1'b0, 5'd1, 3'd7};
-          stress_op = {1'b1, 1'b0, 5'd4, 3'd7};
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd2, 3'd0};
         end
         8'd11: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd2, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd6, 3'd0};
+          stress_next = {1'b1, 1'b1, 5'd3, 3'd0};
         end
         8'd12: begin
-          velocity_op = {1'b1, 1'b0, 5'd6, 3'd0};
-          stress_op = {1'b1, 1'b1, 5'd3, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd6, 3'd1};
+          stress_next = {1'b1, 1'b1, 5'd4, 3'd0};
         end
         8'd13: begin
-          velocity_op = {1'b1, 1'b0, 5'd6, 3'd1};
-          stress_op = {1'b1, 1'b1, 5'd4, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd6, 3'd2};
+          stress_next = {1'b1, 1'b1, 5'd5, 3'd0};
         end
         8'd14: begin
-          velocity_op = {1'b1, 1'b0, 5'd6, 3'd2};
-          stress_op = {1'b1, 1'b1, 5'd5, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd0};
+          stress_next = {1'b1, 1'b1, 5'd7, 3'd0};
         end
         8'd15: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd0};
-          stress_op = {1'b1, 1'b1, 5'd7, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd1};
         end
         8'd16: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd1};
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd5, 3'd0};
         end
         8'd17: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd5, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd2};
+          stress_next = {1'b1, 1'b1, 5'd8, 3'd0};
         end
         8'd18: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd2};
-          stress_op = {1'b1, 1'b1, 5'd8, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd3};
+          stress_next = {1'b1, 1'b0, 5'd9, 3'd0};
         end
         8'd19: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd3};
-          stress_op = {1'b1, 1'b0, 5'd9, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd4};
+          stress_next = {1'b1, 1'b0, 5'd9, 3'd1};
         end
         8'd20: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd4};
-          stress_op = {1'b1, 1'b0, 5'd9, 3'd1};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd5};
+          stress_next = {1'b1, 1'b0, 5'd9, 3'd2};
         end
         8'd21: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd5};
-          stress_op = {1'b1, 1'b0, 5'd9, 3'd2};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd6};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd0};
         end
         8'd22: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd6};
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd7};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd1};
         end
         8'd23: begin
-          velocity_op = {1'b1, 1'b0, 5'd7, 3'd7};
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd1};
+          velocity_next = {1'b1, 1'b1, 5'd0, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd2};
         end
         8'd24: begin
-          velocity_op = {1'b1, 1'b1, 5'd0, 3'd0};
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd2};
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd8, 3'd0};
         end
         8'd25: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd8, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd3};
         end
         8'd26: begin
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd3};
+          velocity_next = {1'b1, 1'b0, 5'd12, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd4};
         end
         8'd27: begin
-          velocity_op = {1'b1, 1'b0, 5'd12, 3'd0};
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd4};
+          velocity_next = {1'b1, 1'b0, 5'd12, 3'd1};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd5};
         end
         8'd28: begin
-          velocity_op = {1'b1, 1'b0, 5'd12, 3'd1};
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd5};
+          velocity_next = {1'b1, 1'b0, 5'd12, 3'd2};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd6};
         end
         8'd29: begin
-          velocity_op = {1'b1, 1'b0, 5'd12, 3'd2};
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd6};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd7};
         end
         8'd30: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd0};
-          stress_op = {1'b1, 1'b0, 5'd10, 3'd7};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd1};
+          stress_next = {1'b1, 1'b1, 5'd6, 3'd0};
         end
         8'd31: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd1};
-          stress_op = {1'b1, 1'b1, 5'd6, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd2};
         end
         8'd32: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd2};
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd11, 3'd0};
         end
         8'd33: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd11, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd3};
         end
         8'd34: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd3};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd4};
+          stress_next = {1'b1, 1'b0, 5'd15, 3'd0};
         end
         8'd35: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd4};
-          stress_op = {1'b1, 1'b0, 5'd15, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd5};
+          stress_next = {1'b1, 1'b0, 5'd15, 3'd1};
         end
         8'd36: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd5};
-          stress_op = {1'b1, 1'b0, 5'd15, 3'd1};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd6};
+          stress_next = {1'b1, 1'b0, 5'd15, 3'd2};
         end
         8'd37: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd6};
-          stress_op = {1'b1, 1'b0, 5'd15, 3'd2};
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd7};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd0};
         end
         8'd38: begin
-          velocity_op = {1'b1, 1'b0, 5'd13, 3'd7};
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd0};
+          velocity_next = {1'b1, 1'b1, 5'd1, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd1};
         end
         8'd39: begin
-          velocity_op = {1'b1, 1'b1, 5'd1, 3'd0};
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd1};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd2};
         end
         8'd40: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd2};
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd14, 3'd0};
         end
         8'd41: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd14, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd3};
         end
         8'd42: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd3};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd4};
         end
         8'd43: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd4};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd5};
         end
         8'd44: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd5};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd6};
         end
         8'd45: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd6};
+          stress_next = {1'b1, 1'b0, 5'd16, 3'd7};
         end
-        8'd46: begin
-          stress_op = {1'b1, 1'b0, 5'd16, 3'd7};
+        8'd48: begin
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd17, 3'd0};
         end
-        8'd49: begin
-          depth_op = 1'b1;
-          velocity_op = {1'b1, 1'b0, 5'd17, 3'd0};
+        8'd54: begin
+          velocity_next = {1'b1, 1'b1, 5'd2, 3'd0};
         end
-        8'd51: begin
-          velocity_op = {1'b1, 1'b1, 5'd2, 3'd0};
+        8'd55: begin
+          velocity_next = {1'b1, 1'b0, 5'd0, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd3, 3'd0};
         end
         default: begin
         end

@@ -42,16 +42,33 @@ module stream_in #(
   logic [POINTER_W-1:0] read_pointer;
   logic [4:0]           last_group;
 
-  assign accept = plane_in_tvalid & plane_in_tready;
-
-  // The reset synchronizer asserts rst without a clock edge, so the ready
-  // register is masked to keep a beat from being taken in the edge after.
+  // rst rises just after an edge and the ready register clears only at the
+  // next one, so ready is masked to keep a beat from being taken at that edge.
   logic ready_q;
 
   assign plane_in_tready = ready_q & !rst;
   assign last_group = groups - 5'd1;
 
-  // position of the next accepted beat
+  // pin registers
+  // Every input pin drives only a register, which takes the pins on each
+  // gated edge. A transfer needs tready, which is high only before a gated
+  // edge, so the registers see every transfer, and the copy of tready marks
+  // the beat they hold as taken.
+  logic [63:0] beat_data;
+  logic        beat_valid;
+  logic        beat_last;
+  logic        beat_open;
+
+  always_ff @(posedge clk) begin
+    beat_data <= plane_in_tdata;
+    beat_valid <= plane_in_tvalid;
+    beat_last <= plane_in_tlast;
+    beat_open <= plane_in_tready;
+  end
+
+  assign accept = beat_valid & beat_open;
+
+  // position of the next beat to enter the buffer
   logic [4:0]  accept_beat;
   logic [4:0]  accept_group;
   logic [15:0] accept_plane;
@@ -91,27 +108,42 @@ module stream_in #(
     end
   end
 
-  // The last-plane flag is registered to keep the 16-bit compare off the
-  // tready path. It lags the plane count by one edge, which is safe because
-  // the plane count changes at least 18 accepted beats before the flag is used.
+  // The last-plane flag is registered, and so is nz - 1, to keep the 16-bit
+  // compare off the count paths. The flag lags a change of the plane count or
+  // of nz by two gated edges, which is safe because it is first used at least
+  // 16 taken beats after either changes.
+  logic [15:0] last_plane;
+
+  always_ff @(posedge clk) begin
+    last_plane <= nz - 16'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       plane_final <= 1'b0;
     end else begin
-      plane_final <= accept_plane == nz - 16'd1;
+      plane_final <= accept_plane == last_plane;
     end
   end
 
   // ready for the next edge
-  logic pending;
-  logic pending_one;
-  logic room;
-  logic more;
+  // Neither limit can see a transfer at the current edge, so both count one
+  // whenever tready is high. Beats held are the buffer's and the pin
+  // register's; a beat taken now and one taken at the next edge must fit,
+  // and both must still be owed to a started pass.
+  logic [4:0]         beats_ahead;
+  logic [COUNT_W:0]   beats_held;
+  logic               pending;
+  logic               pending_one;
+  logic               room;
+  logic               more;
 
+  assign beats_ahead = accept_beat + 5'(accept) + 5'(ready_q);
+  assign beats_held = (COUNT_W + 1)'(fifo_count) + (COUNT_W + 1)'(accept) + (COUNT_W + 1)'(ready_q);
   assign pending = start_count != passes_accepted;
   assign pending_one = start_count == passes_accepted + 2'd1;
-  assign room = fifo_count <= COUNT_W'(DEPTH - 2);
-  assign more = pending & !(accept & pass_final & pending_one);
+  assign room = beats_held <= (COUNT_W + 1)'(DEPTH - 1);
+  assign more = pending & !(pending_one & group_final & plane_final & (beats_ahead > INDEX_BEAT));
 
   always_ff @(posedge clk_free) begin
     if (rst) begin
@@ -126,13 +158,13 @@ module stream_in #(
     if (rst) begin
       stream_error <= 1'b0;
     end else begin
-      stream_error <= accept & (plane_in_tlast != (beat_final & group_final));
+      stream_error <= accept & (beat_last != (beat_final & group_final));
     end
   end
 
   // beat buffer
-  // The free entry at the write pointer takes the port data on every edge, and
-  // only an accepted beat moves the pointer, to keep tvalid off the data enables.
+  // The free entry at the write pointer takes the pin register on every edge,
+  // and only a taken beat moves the pointer.
   logic [63:0] fifo [DEPTH];
   logic        fifo_full;
   logic [63:0] head;
@@ -152,7 +184,7 @@ module stream_in #(
 
   always_ff @(posedge clk) begin
     if (!fifo_full) begin
-      fifo[write_pointer] <= plane_in_tdata;
+      fifo[write_pointer] <= beat_data;
     end
   end
 

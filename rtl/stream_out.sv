@@ -4,6 +4,8 @@ module stream_out #(
   input  logic         clk,
   input  logic         clk_free,
   input  logic         rst,
+  input  logic         rst_n,
+  input  logic         test_mode,
   input  logic [4:0]   groups,
   input  logic         so_req,
   input  logic [3:0]   so_slot,
@@ -26,20 +28,21 @@ module stream_out #(
 
   localparam int DEPTH = 8;
   localparam int FREEZE_SLACK = 2;
+  localparam logic [3:0] HOLD_LIMIT = 4'(DEPTH - 1 - FREEZE_SLACK);
+  localparam logic [3:0] GRANT_LIMIT = 4'(DEPTH - 2 - FREEZE_SLACK);
 
   // word counts, modulo 16
+  // issued counts the grants before the last gated edge and granted is the
+  // grant at that edge, so no count adds the late grant.
   logic [3:0] issued;
+  logic       granted;
   logic [3:0] written;
   logic [3:0] popped;
   logic [3:0] reserved;
-  logic       room_hold;
-  logic       room_grant;
 
   // A word holds its buffer entry from its read grant until its second beat
   // leaves the entry, so a freeze can never overflow the buffer.
-  assign reserved = issued - popped;
-  assign room_hold = reserved <= 4'(DEPTH - 1 - FREEZE_SLACK);
-  assign room_grant = reserved <= 4'(DEPTH - 2 - FREEZE_SLACK);
+  assign reserved = issued + 4'(granted) - popped;
 
   // plane take
   logic       busy;
@@ -48,11 +51,11 @@ module stream_out #(
   logic [3:0] read_field;
   logic       grant;
   logic       word_final;
+  logic       group_final;
   logic       words_left;
 
   assign so_take = so_req & !busy;
   assign grant = sr_req & sr_gnt;
-  assign word_final = (read_field == 4'd8) & (read_group == groups - 5'd1);
   assign words_left = so_take | (busy & !(grant & word_final));
 
   always_ff @(posedge clk) begin
@@ -76,24 +79,52 @@ module stream_out #(
   end
 
   // read requests, group by group
+  // word_final and group_final are kept beside the field and group counts,
+  // to keep the compares off the grant paths.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_group <= '0;
       read_field <= '0;
       sr_addr <= '0;
+      word_final <= 1'b0;
+      group_final <= 1'b0;
     end else if (so_take) begin
       read_group <= '0;
       read_field <= '0;
       sr_addr <= '0;
+      word_final <= 1'b0;
+      group_final <= groups == 5'd1;
     end else if (grant) begin
       if (read_field == 4'd8) begin
         read_field <= '0;
         read_group <= read_group + 5'd1;
         sr_addr <= {3'd0, read_group + 5'd1};
+        word_final <= 1'b0;
+        group_final <= read_group + 5'd2 == groups;
       end else begin
         read_field <= read_field + 4'd1;
         sr_addr <= sr_addr + 8'd25;
+        word_final <= (read_field == 4'd7) & group_final;
       end
+    end
+  end
+
+  // buffer room, one gated edge ahead
+  // The flags take popped as it was at the edge before, which can only
+  // understate the room.
+  logic room_hold;
+  logic room_grant;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      room_hold <= 1'b1;
+      room_grant <= 1'b1;
+    end else if (grant) begin
+      room_hold <= reserved <= HOLD_LIMIT - 4'd1;
+      room_grant <= reserved <= GRANT_LIMIT - 4'd1;
+    end else begin
+      room_hold <= reserved <= HOLD_LIMIT;
+      room_grant <= reserved <= GRANT_LIMIT;
     end
   end
 
@@ -108,28 +139,42 @@ module stream_out #(
   always_ff @(posedge clk) begin
     if (rst) begin
       issued <= '0;
-    end else if (grant) begin
-      issued <= issued + 4'd1;
+      granted <= 1'b0;
+    end else begin
+      issued <= issued + 4'(granted);
+      granted <= grant;
     end
   end
 
-  // word tags, by buffer entry
-  logic [DEPTH-1:0] tag_last;
-  logic [DEPTH-1:0] tag_pass;
+  // word tags, carried to the read data
+  logic [SR_LATENCY-1:0] tag_last_pipe;
+  logic [SR_LATENCY-1:0] tag_pass_pipe;
+  logic                  word_last;
+  logic                  word_pass;
+
+  assign word_last = tag_last_pipe[SR_LATENCY-1];
+  assign word_pass = tag_pass_pipe[SR_LATENCY-1];
 
   always_ff @(posedge clk) begin
-    if (grant) begin
-      tag_last[issued[2:0]] <= word_final;
-      tag_pass[issued[2:0]] <= word_final & plane_pass_final;
+    if (rst) begin
+      tag_last_pipe <= '0;
+      tag_pass_pipe <= '0;
+    end else begin
+      tag_last_pipe <= SR_LATENCY'({tag_last_pipe, grant & word_final});
+      tag_pass_pipe <= SR_LATENCY'({tag_pass_pipe, grant & word_final & plane_pass_final});
     end
   end
 
   // read data into the buffer
-  logic [127:0] buffer [DEPTH];
+  logic [127:0]     buffer [DEPTH];
+  logic [DEPTH-1:0] tag_last;
+  logic [DEPTH-1:0] tag_pass;
 
   always_ff @(posedge clk) begin
     if (sr_rvalid) begin
       buffer[written[2:0]] <= sr_rdata;
+      tag_last[written[2:0]] <= word_last;
+      tag_pass[written[2:0]] <= word_pass;
     end
   end
 
@@ -138,7 +183,7 @@ module stream_out #(
       written <= '0;
       so_read_done <= 1'b0;
     end else begin
-      so_read_done <= sr_rvalid & tag_last[written[2:0]];
+      so_read_done <= sr_rvalid & word_last;
       if (sr_rvalid) begin
         written <= written + 4'd1;
       end
@@ -146,25 +191,40 @@ module stream_out #(
   end
 
   // transmitter, on the free clock
-  logic         available;
-  logic         half;
-  logic         load;
-  logic         beat_pass_final;
-  logic         valid_q;
-  logic [127:0] head;
+  // plane_out_tready passes one gate, send, on its way to the enables of the
+  // output registers. Everything those registers load is ready before the
+  // edge, and the next beat is picked from the buffer by a one-hot select
+  // that advances with popped and half.
+  logic                   available;
+  logic                   send;
+  logic                   half;
+  logic                   beat_pass_final;
+  logic                   valid_q;
+  logic [2*DEPTH-1:0]     beat_select;
+  logic [63:0]            next_beat;
+  logic                   next_last;
+  logic                   next_pass;
+  logic                   pass_ending;
 
   assign available = written != popped;
-  assign head = buffer[popped[2:0]];
-  assign load = available & (!valid_q | plane_out_tready);
+  assign send = plane_out_tready | !valid_q;
   assign out_idle = !available & !valid_q;
 
-  // The reset synchronizer asserts rst without a clock edge, so valid is
-  // masked to keep a beat from being sent in the edge after.
-  assign plane_out_tvalid = valid_q & !rst;
+  always_comb begin
+    next_beat = '0;
+    next_last = 1'b0;
+    next_pass = 1'b0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      next_beat = next_beat | ({64{beat_select[2 * entry]}} & buffer[entry][63:0]);
+      next_beat = next_beat | ({64{beat_select[2 * entry + 1]}} & buffer[entry][127:64]);
+      next_last = next_last | (beat_select[2 * entry + 1] & tag_last[entry]);
+      next_pass = next_pass | (beat_select[2 * entry + 1] & tag_pass[entry]);
+    end
+  end
 
   always_ff @(posedge clk_free) begin
-    if (load) begin
-      plane_out_tdata <= half ? head[127:64] : head[63:0];
+    if (send) begin
+      plane_out_tdata <= next_beat;
     end
   end
 
@@ -175,24 +235,40 @@ module stream_out #(
       beat_pass_final <= 1'b0;
       half <= 1'b0;
       popped <= '0;
-    end else if (load) begin
-      valid_q <= 1'b1;
-      plane_out_tlast <= half & tag_last[popped[2:0]];
-      beat_pass_final <= half & tag_pass[popped[2:0]];
-      half <= !half;
-      if (half) begin
-        popped <= popped + 4'd1;
+      beat_select <= (2 * DEPTH)'(1);
+    end else if (send) begin
+      valid_q <= available;
+      plane_out_tlast <= available & next_last;
+      beat_pass_final <= available & next_pass;
+      half <= half ^ available;
+      popped <= popped + 4'(half & available);
+      if (available) begin
+        beat_select <= {beat_select[2*DEPTH-2:0], beat_select[2*DEPTH-1]};
       end
-    end else if (plane_out_tready) begin
-      valid_q <= 1'b0;
     end
   end
+
+  // The valid pin has a reset synchronizer of its own beside it, so that its
+  // reset gate is not a leaf of the core reset tree. It enters and leaves
+  // reset at the same edges as rst.
+  logic send_reset_n;
+
+  reset_sync u_valid_reset (
+    .clk       (clk_free),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (send_reset_n)
+  );
+
+  assign plane_out_tvalid = valid_q & send_reset_n;
+
+  assign pass_ending = valid_q & plane_out_tlast & beat_pass_final;
 
   always_ff @(posedge clk_free) begin
     if (rst) begin
       pass_done <= 1'b0;
     end else begin
-      pass_done <= valid_q & plane_out_tready & plane_out_tlast & beat_pass_final;
+      pass_done <= plane_out_tready & pass_ending;
     end
   end
 

@@ -78,11 +78,11 @@ module tile_ctrl #(
   output logic [LANES-1:0]             lane_valid,
   output logic [LANES-1:0][1:0]        lane_axis,
   output logic [LANES-1:0][TAG_W-1:0]  lane_tag,
-  output logic [LANES-1:0][7:0][2:0]   lane_cell,
-  output logic [LANES-1:0][7:0][3:0]   lane_offset,
-  output logic [LANES-1:0][7:0][2:0]   lane_rotate,
-  output logic [LANES-1:0][7:0][2:0]   lane_kind,
-  output logic [LANES-1:0][7:0]        lane_stress,
+  output logic [LANES-1:0][2:0]        lane_cell,
+  output logic [LANES-1:0][3:0]        lane_offset,
+  output logic [LANES-1:0][2:0]        lane_rotate,
+  output logic [LANES-1:0][2:0]        lane_kind,
+  output logic [LANES-1:0]             lane_stress,
   output logic                         velocity_old_load,
   output logic                         stress_old_load,
   output logic [3:0]                   stress_old_field,
@@ -97,8 +97,6 @@ module tile_ctrl #(
   output logic [3:0][4:0]              stress_group
 );
 
-  // stress runs this many groups behind velocity on plane z + 4
-  localparam logic [2:0] STRESS_LAG = 3'd2;
   localparam int CONSUME_CYCLES = 144 / LANES;
 
   // configuration registers
@@ -217,33 +215,26 @@ module tile_ctrl #(
     end
   end
 
-  // schedule table
+  // schedule table, looked up a cycle ahead
   logic [7:0] frame_cycle;
   logic [7:0] frame_last;
   logic [7:0] consume_delay;
   logic [7:0] material_cycle;
-  logic [9:0] velocity_op;
-  logic [9:0] stress_op;
-  logic       depth_op;
+  logic [2:0] stress_lag;
+  logic [9:0] velocity_next;
+  logic [9:0] stress_next;
+  logic       depth_next;
 
   group_schedule #(.LANES(LANES)) u_schedule (
     .cycle          (frame_cycle),
     .frame_last     (frame_last),
     .consume_delay  (consume_delay),
     .material_cycle (material_cycle),
-    .velocity_op    (velocity_op),
-    .stress_op      (stress_op),
-    .depth_op       (depth_op)
+    .stress_lag     (stress_lag),
+    .velocity_next  (velocity_next),
+    .stress_next    (stress_next),
+    .depth_next     (depth_next)
   );
-
-  // plane numbers are 16-bit and compared by their signed difference
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic earlier(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] difference;
-    difference = a - b;
-    return difference[15];
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // sequencer state
   logic        active;
@@ -253,7 +244,9 @@ module tile_ctrl #(
   logic [3:0]  in_pass;
   logic [15:0] planes_left;
   logic [1:0]  starts_taken;
-  logic [15:0] taken_plane;
+  logic [3:0]  taken_slot;
+  logic        left_zero;
+  logic        left_one;
   logic        taken_done;
   logic [15:0] slot_valid;
   logic [15:0][3:0] slot_pass;
@@ -274,7 +267,6 @@ module tile_ctrl #(
   logic [4:0]  s_y;
   logic [3:0]  s_index_slot;
   logic [2:0]  s_hold;
-  logic [15:0] s_done_plane;
   logic [15:0] out_plane;
 
   logic        frame_active;
@@ -286,6 +278,20 @@ module tile_ctrl #(
   logic [4:0]  last_group;
   logic [1:0]  last_x;
   logic [3:0]  index_slots_last;
+
+  // Plane distances are kept as small counts beside the plane numbers, so that
+  // the tests below need no 16-bit compare. in_lead is in_plane - v_plane (4 to
+  // 6), taken_lead is the last taken plane minus v_plane (held at 0 below 4), out_lead is
+  // in_plane - out_plane and done_lead is the last plane finished by stress
+  // minus out_plane.
+  logic [2:0]        in_lead;
+  logic [2:0]        taken_lead;
+  logic [4:0]        out_lead;
+  logic signed [4:0] done_lead;
+  logic              in_next;
+  logic              v_next;
+  logic              out_next;
+  logic              done_next;
 
   assign start_pending = start_count != starts_taken;
   assign last_group = groups - 5'd1;
@@ -300,17 +306,15 @@ module tile_ctrl #(
   logic       tags_settled;
 
   // input plane needed by the next velocity group
-  logic [15:0] need_plane;
   logic [3:0]  need_slot;
   logic        need_assigned;
   logic        need_written;
   logic        velocity_ready;
 
-  assign need_plane = v_plane + 16'd4;
-  assign need_slot = need_plane[3:0];
-  assign need_assigned = earlier(need_plane, in_plane);
-  assign need_written = !slot_valid[need_slot] | earlier(need_plane, taken_plane)
-                        | ((need_plane == taken_plane) & (taken_done | (in_groups_done > v_group)));
+  assign need_slot = v_plane[3:0] + 4'd4;
+  assign need_assigned = in_lead >= 3'd5;
+  assign need_written = !slot_valid[need_slot] | (taken_lead >= 3'd5)
+                        | ((taken_lead == 3'd4) & (taken_done | (in_groups_done > v_group)));
   assign velocity_ready = need_assigned & need_written;
   assign frame_start = active & (!frame_active | frame_end) & velocity_ready & tags_settled;
 
@@ -321,14 +325,14 @@ module tile_ctrl #(
   logic go_idle;
 
   assign grant_room = active & !slot_busy[in_plane[3:0]] & !index_busy[in_index_slot]
-                      & !earlier(need_plane + 16'd1, in_plane);
-  assign flush_now = grant_room & !need_assigned & (planes_left == 16'd0)
+                      & (in_lead <= 3'd5);
+  assign flush_now = grant_room & !need_assigned & left_zero
                      & !(start_pending & beat_waiting) & (live != 5'd0);
-  assign in_grant = grant_room & !flush_now & ((planes_left != 16'd0) | start_pending);
+  assign in_grant = grant_room & !flush_now & (!left_zero | start_pending);
   assign in_slot = in_plane[3:0];
   assign in_index_base = wide_ring ? 8'(in_index_slot * 5'd25) : {in_index_slot, 4'd0};
-  assign take_new_pass = planes_left == 16'd0;
-  assign go_idle = active & used & (live == 5'd0) & (planes_left == 16'd0) & !in_take;
+  assign take_new_pass = left_zero;
+  assign go_idle = active & used & (live == 5'd0) & left_zero & !in_take;
 
   // output planes: final once stress has read plane z + 4 completely
   logic       out_final;
@@ -336,7 +340,7 @@ module tile_ctrl #(
   logic [1:0] out_count;
   logic [1:0][3:0] out_queue;
 
-  assign out_final = active & earlier(out_plane, in_plane) & !earlier(s_done_plane, out_plane + 16'd4);
+  assign out_final = active & (out_lead != 5'd0) & (done_lead >= 5'sd4);
   assign out_real = slot_valid[out_plane[3:0]];
   assign so_req = out_final & out_real & (out_count != 2'd2);
   assign so_slot = out_plane[3:0];
@@ -377,7 +381,6 @@ module tile_ctrl #(
   logic [3:0]  f_s_index_slot;
   logic        f_s_final;
   logic        f_s_valid;
-  logic [15:0] f_s_plane;
 
   assign index_release = frame_active & (frame_cycle == material_cycle + 8'd2) & f_s_final & f_s_valid;
 
@@ -391,7 +394,7 @@ module tile_ctrl #(
       in_pass <= '0;
       planes_left <= '0;
       starts_taken <= '0;
-      taken_plane <= 16'hFFFF;
+      taken_slot <= 4'hF;
       taken_done <= 1'b1;
       slot_valid <= '0;
       slot_busy <= '0;
@@ -409,7 +412,6 @@ module tile_ctrl #(
       s_y <= '0;
       s_index_slot <= '0;
       s_hold <= '0;
-      s_done_plane <= '0;
       out_plane <= '0;
     end else if (!active) begin
       if (start_pending) begin
@@ -418,7 +420,7 @@ module tile_ctrl #(
         wide_ring <= groups > 5'd16;
         in_plane <= '0;
         in_index_slot <= '0;
-        taken_plane <= 16'hFFFF;
+        taken_slot <= 4'hF;
         taken_done <= 1'b1;
         slot_valid <= '0;
         slot_busy <= '0;
@@ -433,8 +435,7 @@ module tile_ctrl #(
         s_x <= '0;
         s_y <= '0;
         s_index_slot <= (groups > 5'd16) ? 4'd2 : 4'd8;
-        s_hold <= STRESS_LAG;
-        s_done_plane <= -16'd9;
+        s_hold <= stress_lag;
         out_plane <= '0;
       end
     end else begin
@@ -452,13 +453,13 @@ module tile_ctrl #(
       if (in_take) begin
         used <= 1'b1;
         index_busy[in_index_slot] <= 1'b1;
-        taken_plane <= in_plane;
+        taken_slot <= in_plane[3:0];
         taken_done <= 1'b0;
         slot_pass[in_plane[3:0]] <= take_new_pass ? in_pass + 4'd1 : in_pass;
-        slot_last[in_plane[3:0]] <= take_new_pass ? (nz == 16'd1) : (planes_left == 16'd1);
+        slot_last[in_plane[3:0]] <= take_new_pass ? nz_one : left_one;
         if (take_new_pass) begin
           in_pass <= in_pass + 4'd1;
-          planes_left <= nz - 16'd1;
+          planes_left <= nz_last;
           starts_taken <= starts_taken + 2'd1;
         end else begin
           planes_left <= planes_left - 16'd1;
@@ -511,9 +512,6 @@ module tile_ctrl #(
           end
         end
       end
-      if (frame_end & f_s_final) begin
-        s_done_plane <= f_s_plane;
-      end
 
       // output
       if (so_take | (out_final & !out_real)) begin
@@ -531,11 +529,65 @@ module tile_ctrl #(
     end
   end
 
-  // frame counter
+  // plane distances and the count of planes left
+  logic [15:0] nz_last;
+  logic        nz_one;
+  logic        nz_two;
+
+  assign in_next = in_take | flush_now;
+  assign v_next = frame_start & (v_group == last_group);
+  assign out_next = so_take | (out_final & !out_real);
+  assign done_next = frame_end & f_s_final;
+
+  // nz only changes while idle, and a start follows its write by several cycles
+  always_ff @(posedge clk) begin
+    nz_last <= nz - 16'd1;
+    nz_one <= nz == 16'd1;
+    nz_two <= nz == 16'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_lead <= 3'd4;
+      taken_lead <= 3'd3;
+      out_lead <= '0;
+      done_lead <= -5'sd9;
+      left_zero <= 1'b1;
+      left_one <= 1'b0;
+    end else if (!active) begin
+      if (start_pending) begin
+        in_lead <= 3'd4;
+        taken_lead <= 3'd3;
+        out_lead <= '0;
+        done_lead <= -5'sd9;
+      end
+    end else begin
+      in_lead <= in_lead + 3'(in_next) - 3'(v_next);
+      if (in_take) begin
+        taken_lead <= in_lead - 3'(v_next);
+      end else if (taken_lead != 3'd0) begin
+        taken_lead <= taken_lead - 3'(v_next);
+      end
+      out_lead <= out_lead + 5'(in_next) - 5'(out_next);
+      done_lead <= done_lead + 5'(done_next) - 5'(out_next);
+      if (in_take) begin
+        if (take_new_pass) begin
+          left_zero <= nz_one;
+          left_one <= nz_two;
+        end else begin
+          left_zero <= left_one;
+          left_one <= planes_left == 16'd2;
+        end
+      end
+    end
+  end
+
+  // The frame counter rests on the last cycle between frames, where the
+  // table ahead gives the ops of cycle 0.
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_active <= 1'b0;
-      frame_cycle <= '0;
+      frame_cycle <= frame_last;
       frame_id <= '0;
     end else if (frame_start) begin
       frame_active <= 1'b1;
@@ -620,7 +672,6 @@ module tile_ctrl #(
       f_s_depth <= s_depth_q;
       f_s_index <= (wide_ring ? 8'(s_index_slot * 5'd25) : {s_index_slot, 4'd0}) + {3'd0, s_group};
       f_s_index_slot <= s_index_slot;
-      f_s_plane <= s_plane;
     end
   end
 
@@ -653,29 +704,25 @@ module tile_ctrl #(
   assign velocity_index_address = f_v_index;
   assign stress_index_address = f_s_index;
 
-  // read commands of the table
-  logic       v_op_valid;
-  logic       v_op_old;
-  logic [4:0] v_op_code;
-  logic [2:0] v_op_word;
-  logic       s_op_valid;
-  logic       s_op_old;
-  logic [4:0] s_op_code;
-  logic [2:0] s_op_word;
+  // ops of the next cycle, decoded and registered
+  logic       vn_valid;
+  logic       vn_old;
+  logic [4:0] vn_code;
+  logic [2:0] vn_word;
+  logic       sn_valid;
+  logic       sn_old;
+  logic [4:0] sn_code;
+  logic [2:0] sn_word;
+  logic [3:0] vn_field;
+  logic [1:0] vn_axis;
+  logic       vn_forward;
+  logic       vn_stress;
+  logic [3:0] sn_field;
+  logic [1:0] sn_axis;
+  logic       sn_forward;
 
-  assign {v_op_valid, v_op_old, v_op_code, v_op_word} = velocity_op;
-  assign {s_op_valid, s_op_old, s_op_code, s_op_word} = stress_op;
-
-  // port command: field, row and column offset of one single-macro read
-  logic [3:0] v_field;
-  logic [1:0] v_axis;
-  logic       v_forward;
-  logic [3:0] s_field;
-  logic [1:0] s_axis;
-  logic       s_forward;
-  logic       z_stress;
-  logic [3:0] z_field;
-  logic       z_forward;
+  assign {vn_valid, vn_old, vn_code, vn_word} = velocity_next;
+  assign {sn_valid, sn_old, sn_code, sn_word} = stress_next;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0] unused_v_unit;
@@ -692,11 +739,11 @@ module tile_ctrl #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   derivative_type u_velocity_type (
-    .kind    (v_op_code),
-    .stress  (z_stress),
-    .field   (v_field),
-    .axis    (v_axis),
-    .forward (v_forward),
+    .kind    (vn_code),
+    .stress  (vn_stress),
+    .field   (vn_field),
+    .axis    (vn_axis),
+    .forward (vn_forward),
     .unit    (unused_v_unit),
     .set     (unused_v_set),
     .slot    (unused_v_slot),
@@ -705,11 +752,11 @@ module tile_ctrl #(
   );
 
   derivative_type u_stress_type (
-    .kind    (s_op_code),
+    .kind    (sn_code),
     .stress  (unused_s_stress),
-    .field   (s_field),
-    .axis    (s_axis),
-    .forward (s_forward),
+    .field   (sn_field),
+    .axis    (sn_axis),
+    .forward (sn_forward),
     .unit    (unused_s_unit),
     .set     (unused_s_set),
     .slot    (unused_s_slot),
@@ -717,43 +764,120 @@ module tile_ctrl #(
     .last    (unused_s_last)
   );
 
-  assign z_field = v_field;
-  assign z_forward = v_forward;
+  // Read plan of one single-macro read: the field's base address, the word's
+  // address offset, and its column or row step for the edge test. Only the
+  // group's own position is added in the command cycle.
+  localparam logic [1:0] READ_OLD = 2'd0;
+  localparam logic [1:0] READ_X = 2'd1;
+  localparam logic [1:0] READ_Y = 2'd2;
 
-  function automatic logic [8:0] port_read(
+  function automatic logic [23:0] read_plan(
     input logic       old,
     input logic [3:0] code,
     input logic [3:0] field,
     input logic [1:0] axis,
     input logic       forward,
     input logic [2:0] word,
+    input logic [1:0] rows
+  );
+    logic [7:0] base;
+    logic [7:0] offset;
+    logic [5:0] step;
+    logic [1:0] kind;
+    if (old) begin
+      base = {4'd0, code} * 8'd25;
+      offset = '0;
+      step = '0;
+      kind = READ_OLD;
+    end else if (axis == 2'd0) begin
+      base = {4'd0, field} * 8'd25;
+      step = 6'(word) - 6'd1;
+      offset = 8'(signed'(step));
+      kind = READ_X;
+    end else begin
+      base = {4'd0, field} * 8'd25;
+      step = 6'(word) - 6'd4 + 6'(forward);
+      offset = 8'(signed'(step)) * 8'(rows);
+      kind = READ_Y;
+    end
+    return {base, offset, step, kind};
+  endfunction
+
+  logic       v_op_valid;
+  logic       v_op_old;
+  logic [2:0] v_op_word;
+  logic       v_buffer;
+  logic       v_forward;
+  logic [7:0] v_base;
+  logic [7:0] v_offset;
+  logic [5:0] v_step;
+  logic [1:0] v_kind;
+  logic       s_op_valid;
+  logic       s_op_old;
+  logic [3:0] s_op_field;
+  logic [2:0] s_op_word;
+  logic       s_buffer;
+  logic [7:0] s_base;
+  logic [7:0] s_offset;
+  logic [5:0] s_step;
+  logic [1:0] s_kind;
+  logic       depth_op;
+  logic       z_stress;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      v_op_valid <= 1'b0;
+      s_op_valid <= 1'b0;
+      depth_op <= 1'b0;
+    end else begin
+      v_op_valid <= vn_valid;
+      s_op_valid <= sn_valid;
+      depth_op <= depth_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    v_op_old <= vn_old;
+    v_op_word <= vn_word;
+    v_buffer <= vn_axis[0];
+    v_forward <= vn_forward;
+    z_stress <= vn_stress;
+    {v_base, v_offset, v_step, v_kind} <= read_plan(vn_old, vn_code[3:0], vn_field, vn_axis, vn_forward, vn_word,
+                                                    row_groups);
+    s_op_old <= sn_old;
+    s_op_field <= sn_code[3:0];
+    s_op_word <= sn_word;
+    s_buffer <= sn_axis[0];
+    {s_base, s_offset, s_step, s_kind} <= read_plan(sn_old, sn_code[3:0], sn_field, sn_axis, sn_forward, sn_word,
+                                                    row_groups);
+  end
+
+  // port command: address and edge test of one single-macro read
+  function automatic logic [8:0] port_read(
+    input logic [1:0] kind,
+    input logic [7:0] base,
+    input logic [7:0] offset,
+    input logic [5:0] step,
     input logic       plane_valid,
     input logic [4:0] group,
     input logic [1:0] x,
     input logic [4:0] y,
     input logic [1:0] xs,
-    input logic [4:0] ys,
-    input logic [1:0] rows
+    input logic [4:0] ys
   );
     logic [7:0] address;
     logic       zero;
-    logic signed [5:0] dy;
     logic signed [6:0] row;
-    logic signed [3:0] dx;
     logic signed [3:0] column;
-    if (old) begin
-      address = {4'd0, code} * 8'd25 + {3'd0, group};
-      zero = !plane_valid;
-    end else if (axis == 2'd0) begin
-      dx = 4'(word) - 4'sd1;
-      column = $signed({2'b00, x}) + dx;
-      address = {4'd0, field} * 8'd25 + 8'({3'd0, group} + 8'(dx));
+    address = base + {3'd0, group} + offset;
+    column = $signed({2'b00, x}) + 4'(signed'(step));
+    row = $signed({2'b00, y}) + 7'(signed'(step));
+    if (kind == READ_X) begin
       zero = !plane_valid | (column < 4'sd0) | (column > $signed({2'b00, xs}));
-    end else begin
-      dy = 6'(word) - 6'sd4 + 6'(forward);
-      row = $signed({2'b00, y}) + 7'(dy);
-      address = {4'd0, field} * 8'd25 + 8'({3'd0, group} + 8'(dy) * 8'(rows));
+    end else if (kind == READ_Y) begin
       zero = !plane_valid | (row < 7'sd0) | (row >= $signed({2'b00, ys}));
+    end else begin
+      zero = !plane_valid;
     end
     return {zero, address};
   endfunction
@@ -761,10 +885,8 @@ module tile_ctrl #(
   logic [8:0] v_read;
   logic [8:0] s_read;
 
-  assign v_read = port_read(v_op_old, v_op_code[3:0], v_field, v_axis, v_forward, v_op_word, f_v_valid,
-                            f_v_group, f_v_x, f_v_y, last_x, ny, row_groups);
-  assign s_read = port_read(s_op_old, s_op_code[3:0], s_field, s_axis, s_forward, s_op_word, f_s_valid,
-                            f_s_group, f_s_x, f_s_y, last_x, ny, row_groups);
+  assign v_read = port_read(v_kind, v_base, v_offset, v_step, f_v_valid, f_v_group, f_v_x, f_v_y, last_x, ny);
+  assign s_read = port_read(s_kind, s_base, s_offset, s_step, f_s_valid, f_s_group, f_s_x, f_s_y, last_x, ny);
 
   // depth read: one word per bank, from the planes z - 4 .. z + 4 of the group's own plane
   logic [3:0] z_center;
@@ -775,9 +897,9 @@ module tile_ctrl #(
   logic [7:0] z_zero;
 
   assign z_center = z_stress ? f_s_slot : f_v_slot;
-  assign z_first = z_center - 4'd4 + {3'd0, z_forward};
+  assign z_first = z_center - 4'd4 + {3'd0, v_forward};
   assign z_depth = z_stress ? f_s_depth : f_v_depth;
-  assign z_address = {4'd0, z_field} * 8'd25 + {3'd0, z_stress ? f_s_group : f_v_group};
+  assign z_address = v_base + {3'd0, z_stress ? f_s_group : f_v_group};
 
   /* verilator lint_off UNUSEDSIGNAL */
   always_comb begin
@@ -787,7 +909,7 @@ module tile_ctrl #(
       position = 3'(b) - z_first[2:0];
       slot = z_first + {1'b0, position};
       z_macro[b] = slot[3];
-      z_zero[b] = !z_depth[{1'b0, position} + {3'd0, z_forward}];
+      z_zero[b] = !z_depth[{1'b0, position} + {3'd0, v_forward}];
     end
   end
   /* verilator lint_on UNUSEDSIGNAL */
@@ -832,14 +954,14 @@ module tile_ctrl #(
     vc_address <= v_read[7:0];
     vc_slot <= f_v_slot;
     vc_old <= v_op_old;
-    vc_buffer <= v_axis[0];
+    vc_buffer <= v_buffer;
     vc_word <= v_op_word;
     sc_address <= s_read[7:0];
     sc_slot <= f_s_slot;
     sc_old <= s_op_old;
-    sc_buffer <= s_axis[0];
+    sc_buffer <= s_buffer;
     sc_word <= s_op_word;
-    sc_field <= s_op_code[3:0];
+    sc_field <= s_op_field;
     zc_address <= z_address;
   end
 
@@ -1029,15 +1151,16 @@ module tile_ctrl #(
   assign stress_old_field = s_dest_field[3];
   assign depth_load = z_dest_load[2];
 
-  // consumption: LANES cells per cycle in type order; the counter runs a cycle
-  // ahead, so that the decoded selects reach the tap selection from registers
+  // Consumption takes LANES cells per cycle in type order. The counter runs two
+  // cycles ahead, since the decoded selects are registered here and again by
+  // the tap selection.
   logic       consume_active;
   logic [7:0] consume_cycle;
   logic [7:0] consume_base;
   logic [1:0] consume_frame;
   logic       consume_start;
 
-  assign consume_start = frame_active & (frame_cycle == consume_delay - 8'd2);
+  assign consume_start = frame_active & (frame_cycle == consume_delay - 8'd3);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1094,7 +1217,6 @@ module tile_ctrl #(
 
     assign bank = stress ? stress_slot[consume_frame][2:0] : velocity_slot[consume_frame][2:0];
 
-    // Each tap and word has its own copy of the selects, to keep their fanout low.
     always_ff @(posedge clk) begin
       if (rst) begin
         lane_valid[lane] <= 1'b0;
@@ -1106,13 +1228,11 @@ module tile_ctrl #(
     always_ff @(posedge clk) begin
       lane_axis[lane] <= axis;
       lane_tag[lane] <= {consume_frame, position[7:3], position[2:0]};
-      for (int copy = 0; copy < 8; copy++) begin
-        lane_cell[lane][copy] <= position[2:0];
-        lane_offset[lane][copy] <= {1'b0, position[2:0]} + {3'd0, forward};
-        lane_rotate[lane][copy] <= bank + 3'd4 + {2'd0, forward};
-        lane_kind[lane][copy] <= {axis == 2'd2, axis == 2'd1, axis == 2'd0};
-        lane_stress[lane][copy] <= stress;
-      end
+      lane_cell[lane] <= position[2:0];
+      lane_offset[lane] <= {1'b0, position[2:0]} + {3'd0, forward};
+      lane_rotate[lane] <= bank + 3'd4 + {2'd0, forward};
+      lane_kind[lane] <= {axis == 2'd2, axis == 2'd1, axis == 2'd0};
+      lane_stress[lane] <= stress;
     end
   end
 
@@ -1131,7 +1251,7 @@ module tile_ctrl #(
 
   // a stream write goes only to the plane being taken in, whose slot holds no older plane
   always_ff @(posedge clk) begin
-    assert (!checks_armed || rst || !(sw_gnt && (sw_slot != taken_plane[3:0] || !slot_busy[sw_slot] || !slot_valid[sw_slot])))
+    assert (!checks_armed || rst || !(sw_gnt && (sw_slot != taken_slot || !slot_busy[sw_slot] || !slot_valid[sw_slot])))
       else $error("tile_ctrl: stream write to slot %0d that is not the input plane", sw_slot);
     assert (!checks_armed || rst || !(active && in_take && slot_busy[in_plane[3:0]]))
       else $error("tile_ctrl: plane granted into slot %0d before its last read", in_plane[3:0]);

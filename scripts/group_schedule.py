@@ -2,6 +2,8 @@
 """Build and check the fixed per-group read schedule and write rtl/group_schedule.sv."""
 
 import argparse
+import os
+import re
 import sys
 
 # derivative types in consumption order: side, field read, axis, forward, unit, set, slot
@@ -40,11 +42,55 @@ RESULTS = [
 
 READ_LATENCY = 6      # table cycle to tap buffer or old-word register visible
 DEPTH_LATENCY = 5     # table cycle to depth buffer visible, without the read register at the hub
-LANE_LATENCY = 12
 BROADCAST = 1         # selection cycle to lane input
 INDEX_TO_COEF = 6     # index read cycle to first coefficient visible
 WRITE_MARGIN = 2       # free port cycles beyond the write-backs of one group
-UPDATE_LATENCY = {"V": 12, "N": 12, "H": 9}
+RING_FRAMES = 4       # entries of the frame descriptor ring
+MAX_LAG = 7           # widest lag that the control's hold counter takes
+STEADY_FRAMES = range(2, 6)
+SELECT_LEAD = 3       # the control starts a frame's consumption this many cycles before its first selection
+
+RTL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl")
+
+
+def declared_latency(name, operand_stage=False):
+    """LATENCY of an arithmetic module, as its own source declares it."""
+    text = open(os.path.join(RTL, name + ".sv")).read()
+    match = re.search(r"localparam\s+int\s+LATENCY\s*=\s*OPERAND_STAGE\s*\?\s*(\d+)\s*:\s*(\d+)\s*;", text)
+    if match:
+        return int(match.group(1 if operand_stage else 2))
+    match = re.search(r"localparam\s+int\s+LATENCY\s*=\s*(\d+)\s*;", text)
+    if not match:
+        raise SystemExit("%s.sv declares no LATENCY" % name)
+    return int(match.group(1))
+
+
+def unit_latencies():
+    """Lane and update latencies composed from the stage counts of the operators."""
+    add = declared_latency("fp_add32")
+    product = declared_latency("fp_mul16", operand_stage=True)
+    scale = declared_latency("fp_mul16x32")
+    rounding = declared_latency("fp_round16")
+    lane = product + 3 * add
+    update = {
+        "V": 3 * add + scale + rounding,
+        "N": scale + 3 * add + rounding,
+        "H": 2 * add + scale + rounding,
+    }
+    for module, value in (("deriv_lane", lane), ("upd_velocity", update["V"]),
+                          ("upd_normal", update["N"]), ("upd_shear", update["H"])):
+        if declared_latency(module) != value:
+            raise SystemExit("%s declares LATENCY %d, its operators add up to %d"
+                             % (module, declared_latency(module), value))
+    return lane, update
+
+
+LANE_LATENCY, UPDATE_LATENCY = None, None
+
+
+# stress types that read velocity of plane z + 4
+FORWARD_DEPTH = [t for t, (side, field, axis, forward, _, _, _) in enumerate(TYPES)
+                 if side == "S" and axis == 2 and forward and field <= 2]
 
 
 def buffer_of(t):
@@ -219,6 +265,117 @@ def build(lanes, period, delay, material):
     return table, placed, starts
 
 
+def blocks(ops, port):
+    """Whether the reads of one table cycle take the macro of a port's own plane."""
+    if port not in ops:
+        return False
+    payload = ops[port]
+    if payload is not ops.get("V" if port == "S" else "S"):
+        return True
+    # A depth read spans eight planes around its own. From the other side's
+    # plane it misses the one four planes away in the direction it does not reach.
+    side, _, _, forward, _, _, _ = TYPES[payload[1]]
+    if side == port:
+        return True
+    return forward == (port == "V")
+
+
+def write_backs(lanes, period, table, starts, frames):
+    """Replay the write-back of the update unit over back-to-back frames.
+
+    Returns the write cycle of every (frame, word) in absolute time. A word
+    waits for its macro's free cycles, and one word is in flight at a time.
+    """
+    velocity_words = 3 if lanes == 3 else 1
+    order = [0, 1, 7, 3, 4, 5, 2, 8, 6] if lanes == 3 else list(range(velocity_words + 6))
+    done = []
+    for f in range(frames):
+        for name, unit, field, _ in RESULTS:
+            start = starts[(f, name)]
+            if unit == "V":
+                word = field if velocity_words == 3 else 0
+                done.append((start + 8 + UPDATE_LATENCY["V"], word, f, field))
+            elif unit == "N":
+                for j in range(3):
+                    done.append((start + 22 + j + UPDATE_LATENCY["N"], velocity_words + j, f, 3 + j))
+            else:
+                done.append((start + 8 + UPDATE_LATENCY["H"], velocity_words + field - 3, f, field))
+    done.sort()
+    pending = {}
+    state = "idle"
+    current = None
+    written = {}
+    end = max(d[0] for d in done) + 8 * period
+    position = 0
+    for cycle in range(end):
+        previous = table[(cycle - 1) % period]
+        granted = False
+        if state == "request":
+            port = "V" if current[3] <= 2 else "S"
+            if not blocks(previous, port):
+                granted = True
+                written[(current[2], current[3])] = cycle
+        arrivals = []
+        while position < len(done) and done[position][0] == cycle:
+            arrivals.append(done[position])
+            position += 1
+        take = pending and (state == "idle" or granted)
+        if take:
+            word = min(pending, key=order.index)
+            current = pending.pop(word)
+            state = "copy"
+        elif state == "copy":
+            state = "request"
+        elif granted:
+            state = "idle"
+        for arrival in arrivals:
+            if arrival[1] in pending:
+                raise Failure("write-back word %d overwritten before its write" % arrival[1])
+            pending[arrival[1]] = arrival
+        if position == len(done) and not pending and state == "idle":
+            break
+    if pending or state != "idle":
+        raise Failure("write-backs fall behind the frames")
+    completed = {}
+    for time, _, f, _ in done:
+        completed.setdefault(f, []).append(time)
+    return written, completed
+
+
+def check_lag(period, table, done, written, lag):
+    """Stress reads plane z + 4 of a group lag frames after velocity computed it."""
+    forward = [r for r in range(period) if "V" in table[r] and table[r]["V"] is table[r].get("S")
+               and table[r]["V"][1] in FORWARD_DEPTH]
+    read = min(forward)
+    for f in STEADY_FRAMES:
+        last = max(written[(f, field)] for field in range(3))
+        # the macro reads in the cycle after the table cycle
+        if last >= (f + lag) * period + read + 1:
+            raise Failure("velocity of a group written at cycle %d of its frame, stress reads it at %d with a lag of %d"
+                          % (last - f * period, lag * period + read + 1, lag))
+    # word addresses come from the descriptor ring until the word is complete
+    for f in STEADY_FRAMES:
+        if max(done[f]) >= (f + RING_FRAMES) * period:
+            raise Failure("frame %d completes a word after its descriptor is reused" % f)
+
+
+def derive_lag(lanes, period, delay, table, lag=None):
+    """The lag D in frames, smallest that covers the velocity write-back, or a given one checked."""
+    frames = max(STEADY_FRAMES) + 4
+    starts = drains(lanes, period, delay, frames)
+    written, done = write_backs(lanes, period, table, starts, frames)
+    if lag is not None:
+        check_lag(period, table, done, written, lag)
+        return lag
+    for candidate in range(1, MAX_LAG + 1):
+        try:
+            check_lag(period, table, done, written, candidate)
+        except Failure:
+            continue
+        return candidate
+    raise Failure("no stress lag up to %d covers the velocity write-back" % MAX_LAG)
+
+
 def free_cycles(table, period):
     v = sum(1 for r in range(period) if "V" not in table[r])
     s = sum(1 for r in range(period) if "S" not in table[r])
@@ -229,13 +386,14 @@ def free_cycles(table, period):
 def search(lanes):
     cons = 144 // lanes
     for period in range(cons, cons + 24):
-        for delay in range(min(READ_LATENCY, DEPTH_LATENCY), 40):
+        for delay in range(max(min(READ_LATENCY, DEPTH_LATENCY), SELECT_LEAD), 40):
             for material in range(0, period):
                 try:
                     table, placed, starts = build(lanes, period, delay, material)
+                    lag = derive_lag(lanes, period, delay, table)
                 except Failure:
                     continue
-                return period, delay, material, table, placed, starts
+                return period, delay, material, table, placed, starts, lag
     raise SystemExit("no schedule for LANES = %d" % lanes)
 
 
@@ -259,41 +417,47 @@ def emit(results, path):
         "  output logic [7:0] frame_last,",
         "  output logic [7:0] consume_delay,",
         "  output logic [7:0] material_cycle,",
-        "  output logic [9:0] velocity_op,",
-        "  output logic [9:0] stress_op,",
-        "  output logic       depth_op",
+        "  output logic [2:0] stress_lag,",
+        "  output logic [9:0] velocity_next,",
+        "  output logic [9:0] stress_next,",
+        "  output logic       depth_next",
         ");",
         "",
-        "  // an op is {valid, old word, type or field, word}, and a depth read takes both ports",
+        "  // The ops are those of the cycle after cycle, and of cycle 0 after the",
+        "  // last, so that the control can register them before they are issued.",
+        "  // An op is {valid, old word, type or field, word}, and a depth read takes both ports.",
     ]
     for index, lanes in enumerate((1, 2, 3)):
-        period, delay, material, table, placed, starts = results[lanes]
+        period, delay, material, table, placed, starts, lag = results[lanes]
         head = "if" if index == 0 else "end else if"
         lines.append("  %s (LANES == %d) begin : g_lanes_%d" % (head, lanes, lanes))
+        lines.append("    // lane latency %d, update latencies %d, %d and %d"
+                     % (LANE_LATENCY, UPDATE_LATENCY["V"], UPDATE_LATENCY["N"], UPDATE_LATENCY["H"]))
         lines.append("    assign frame_last = 8'd%d;" % (period - 1))
         lines.append("    assign consume_delay = 8'd%d;" % delay)
         lines.append("    assign material_cycle = 8'd%d;" % material)
+        lines.append("    assign stress_lag = 3'd%d;" % lag)
         lines.append("")
         lines.append("    always_comb begin")
-        lines.append("      velocity_op = 10'd0;")
-        lines.append("      stress_op = 10'd0;")
-        lines.append("      depth_op = 1'b0;")
+        lines.append("      velocity_next = 10'd0;")
+        lines.append("      stress_next = 10'd0;")
+        lines.append("      depth_next = 1'b0;")
         lines.append("      case (cycle)")
         for r in range(period):
-            ops = table[r]
+            ops = table[(r + 1) % period]
             if not ops:
                 continue
             lines.append("        8'd%d: begin" % r)
             v = ops.get("V")
             s = ops.get("S")
             if v is not None and v is s:
-                lines.append("          depth_op = 1'b1;")
-                lines.append("          velocity_op = %s;" % entry(v))
+                lines.append("          depth_next = 1'b1;")
+                lines.append("          velocity_next = %s;" % entry(v))
             else:
                 if v is not None:
-                    lines.append("          velocity_op = %s;" % entry(v))
+                    lines.append("          velocity_next = %s;" % entry(v))
                 if s is not None:
-                    lines.append("          stress_op = %s;" % entry(s))
+                    lines.append("          stress_next = %s;" % entry(s))
             lines.append("        end")
         lines.append("        default: begin")
         lines.append("        end")
@@ -362,11 +526,13 @@ def emit_types(path):
 def self_test():
     """Each check must refuse a schedule that breaks it."""
     global READ_LATENCY, INDEX_TO_COEF, WRITE_MARGIN
+    period, delay, material, table, _, _, lag = search(2)
     cases = [
-        ("reads too late for the first type", dict(lanes=2, period=72, delay=7, material=9), None),
-        ("material loaded too late", dict(lanes=2, period=72, delay=12, material=40), None),
+        ("reads too late for the first type", dict(lanes=2, period=period, delay=READ_LATENCY + 1, material=material),
+         None),
+        ("material loaded too late", dict(lanes=2, period=period, delay=delay, material=material + 31), None),
         ("frame too short for the writes", dict(lanes=3, period=48, delay=14, material=10), None),
-        ("coefficients needed earlier than they arrive", dict(lanes=2, period=72, delay=12, material=9),
+        ("coefficients needed earlier than they arrive", dict(lanes=2, period=period, delay=delay, material=material),
          ("INDEX_TO_COEF", 40)),
     ]
     failed = 0
@@ -384,28 +550,52 @@ def self_test():
         finally:
             if override:
                 globals()[override[0]] = saved
-    build(2, 72, 12, 9)
-    print("accepted: the LANES = 2 schedule")
+    for lanes in (1, 2, 3):
+        found = search(lanes)
+        try:
+            derive_lag(lanes, found[0], found[1], found[3], lag=found[6] - 1)
+            print("NOT REFUSED: LANES = %d with a stress lag of %d" % (lanes, found[6] - 1))
+            failed += 1
+        except Failure as reason:
+            print("refused: LANES = %d with a stress lag of %d (%s)" % (lanes, found[6] - 1, reason))
+    build(2, period, delay, material)
+    derive_lag(2, period, delay, table, lag=lag)
+    print("accepted: the LANES = 2 schedule with a stress lag of %d" % lag)
     return 1 if failed else 0
 
 
 def main():
+    global RTL, LANE_LATENCY, UPDATE_LATENCY
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=None, help="folder for group_schedule.sv and derivative_type.sv")
     parser.add_argument("--self-test", action="store_true", help="check that bad schedules are refused")
+    parser.add_argument("--stress-lag", type=int, default=None,
+                        help="check the schedules with this lag in frames instead of deriving it")
+    parser.add_argument("--rtl", default=RTL, help="folder whose arithmetic modules give the latencies")
     args = parser.parse_args()
+    RTL = args.rtl
+    LANE_LATENCY, UPDATE_LATENCY = unit_latencies()
     if args.self_test:
         return self_test()
     results = {}
     for lanes in (1, 2, 3):
-        period, delay, material, table, placed, starts = search(lanes)
-        results[lanes] = (period, delay, material, table, placed, starts)
+        period, delay, material, table, placed, starts, lag = search(lanes)
+        if args.stress_lag is not None:
+            try:
+                lag = derive_lag(lanes, period, delay, table, lag=args.stress_lag)
+            except Failure as reason:
+                print("LANES %d: stress lag %d refused: %s" % (lanes, args.stress_lag, reason))
+                return 1
+        results[lanes] = (period, delay, material, table, placed, starts, lag)
         v, s, z = free_cycles(table, period)
         frame = 3
         ds = {name: starts[(frame, name)] - frame * period for name, _, _, _ in RESULTS}
-        print("LANES %d: frame %d cycles, consumption delay %d, material read at %d" % (lanes, period, delay, material))
+        print("LANES %d: frame %d cycles, consumption delay %d, material read at %d, stress lag %d"
+              % (lanes, period, delay, material, lag))
         print("  free cycles: velocity port %d, stress port %d, depth reads %d" % (v, s, z))
         print("  drain starts: %s" % ", ".join("%s %d" % kv for kv in ds.items()))
+    print("lane latency %d, update latencies: velocity %d, normal %d, shear %d"
+          % (LANE_LATENCY, UPDATE_LATENCY["V"], UPDATE_LATENCY["N"], UPDATE_LATENCY["H"]))
     if args.out:
         emit(results, args.out + "/group_schedule.sv")
         emit_types(args.out + "/derivative_type.sv")

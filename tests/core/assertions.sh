@@ -32,9 +32,9 @@ check word_overwrite update_unit.sv "      if (word_pending[n]) begin" "      if
 check drain_queue update_unit.sv "lane_last[lane] & (result_tag[lane][2:0] == 3'd0)" "lane_last[lane]" \
   "third result arrived"
 check staging_words tile_ctrl.sv "    mat_wdata_q <= mat_wdata;" "    mat_wdata_q <= ~mat_wdata;" "staging words changed"
-check stress_lag tile_ctrl.sv "localparam logic [2:0] STRESS_LAG = 3'd2;" "localparam logic [2:0] STRESS_LAG = 3'd0;" \
+check stress_lag tile_ctrl.sv "        s_hold <= stress_lag;" "        s_hold <= 3'd0;" \
   "before its write-back" workload "+seed=1"
-check old_reload tile_ctrl.sv "(frame_cycle == consume_delay - 8'd2)" "(frame_cycle == consume_delay + 8'd30)" \
+check old_reload tile_ctrl.sv "(frame_cycle == consume_delay - 8'd3)" "(frame_cycle == consume_delay + 8'd30)" \
   "reloaded during its drain" workload "+seed=1"
 check index_data update_unit.sv "    iw_data_q <= iw_data;" "    iw_data_q <= ~iw_data;" \
   "index write data changed"

@@ -197,7 +197,7 @@ module core_tb;
       if (dut.u_ctrl.frame_start && trace > 3) begin
         $display("FRAME %0d v %0d g %0d in %0d taken %0d done %b gd %0d valid %h depth %b s %0d/%0d",
                  cycle, $signed(dut.u_ctrl.v_plane), dut.u_ctrl.v_group, dut.u_ctrl.in_plane,
-                 dut.u_ctrl.taken_plane, dut.u_ctrl.taken_done, dut.u_ctrl.in_groups_done,
+                 dut.u_ctrl.taken_slot, dut.u_ctrl.taken_done, dut.u_ctrl.in_groups_done,
                  dut.u_ctrl.slot_valid, dut.u_ctrl.v_depth, $signed(dut.u_ctrl.s_plane), dut.u_ctrl.s_group);
       end
       if (dut.u_ctrl.in_take && trace > 3) begin

@@ -3,14 +3,16 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 rtl=$here/../../rtl
+sim=$here/../../sim
 build=${BUILD:-/var/cache/ewt/streams}
 mkdir -p "$build"
 status=0
 
 compile() {
-  local top=$1 module=$2
+  local top=$1
+  shift
   verilator --binary --timing -Wno-INITIALDLY -Wno-WIDTHEXPAND --top-module "$top" \
-    -Mdir "$build/obj_$top" -o sim "$here/$top.sv" "$rtl/$module.sv" > "$build/$top.build.log" 2>&1 \
+    -Mdir "$build/obj_$top" -o sim "$here/$top.sv" "$@" > "$build/$top.build.log" 2>&1 \
     || { echo "FAIL $top: build, see $build/$top.build.log"; status=1; return 1; }
 }
 
@@ -41,13 +43,25 @@ cases=(
   "+seed=8 +groups=16 +planes=2 +passes=2"
 )
 
-for top in tb_stream_in:stream_in tb_stream_out:stream_out; do
-  bench=${top%%:*}
-  module=${top##*:}
-  compile "$bench" "$module" || continue
+# stream in only: valid every edge or every other edge, long freezes and long bank stalls
+directed=(
+  "+seed=11 +directed=1"
+  "+seed=12 +directed=1 +groups=1 +planes=2 +passes=4"
+  "+seed=13 +directed=1 +groups=25 +planes=2 +passes=2"
+  "+seed=14 +directed=1 +groups=2 +planes=3 +passes=3 +reset_at=90"
+)
+
+if compile tb_stream_in "$rtl/stream_in.sv"; then
+  for c in "${cases[@]}" "${directed[@]}"; do
+    # shellcheck disable=SC2086
+    run tb_stream_in $c
+  done
+fi
+
+if compile tb_stream_out "$rtl/stream_out.sv" "$rtl/reset_sync.sv" "$sim/kit_cells.sv"; then
   for c in "${cases[@]}"; do
     # shellcheck disable=SC2086
-    run "$bench" $c
+    run tb_stream_out $c
   done
-done
+fi
 exit $status

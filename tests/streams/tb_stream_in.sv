@@ -13,6 +13,7 @@ module tb_stream_in;
   int reset_at;
   int error_rate;
   int break_check;
+  int directed;
 
   // random numbers
   logic [63:0] random_state;
@@ -124,6 +125,9 @@ module tb_stream_in;
     if (freeze_left > 0) begin
       freeze_left <= freeze_left - 1;
       run_next <= 1'b0;
+    end else if (directed != 0 && chance(2)) begin
+      freeze_left <= 100 + int'(random_word() % 200);
+      run_next <= 1'b0;
     end else if (chance(6)) begin
       case (random_word() % 5)
         0: freeze_left <= 0;
@@ -191,6 +195,16 @@ module tb_stream_in;
     end
   end
 
+  // In directed runs the sender alternates between phases of valid on every
+  // edge and valid dropped for one edge after each transfer.
+  logic toggle_phase = 1'b0;
+
+  always @(posedge clk) begin
+    if (directed != 0 && chance(2)) begin
+      toggle_phase <= !toggle_phase;
+    end
+  end
+
   // valid stays up until the transfer
   always @(posedge clk) begin
     logic taken_now;
@@ -203,6 +217,12 @@ module tb_stream_in;
       if (idle_left > 0) begin
         idle_left <= idle_left - 1;
         plane_in_tvalid <= 1'b0;
+      end else if (directed != 0 && toggle_phase && plane_in_tvalid) begin
+        plane_in_tvalid <= 1'b0;
+      end else if (directed != 0) begin
+        plane_in_tdata <= beat_value(taken_now ? sent + 1 : sent);
+        plane_in_tlast <= expected_last(next_place) ^ chance(error_rate);
+        plane_in_tvalid <= 1'b1;
       end else if (chance(3)) begin
         idle_left <= 20 + int'(random_word() % 80);
         plane_in_tvalid <= 1'b0;
@@ -221,14 +241,17 @@ module tb_stream_in;
   int   owed_after;
 
   always @(posedge clk) begin
-    owed_after = starts_since_reset * beats_per_pass - accepted - int'(plane_in_tvalid && plane_in_tready);
+    owed_after = starts_since_reset * beats_per_pass - accepted - int'(plane_in_tready);
     if (plane_in_tready != (expected_ready && !rst)) begin
       fail($sformatf("tready %0d, expected %0d", plane_in_tready, expected_ready));
     end
-    expected_ready <= !rst && run_next && int'(dut.fifo_count) <= DEPTH - 2 && owed_after > 0;
+    expected_ready <= !rst && run_next && int'(dut.fifo_count) + int'(dut.accept) + int'(plane_in_tready) <= DEPTH - 1
+                      && owed_after > 0;
   end
 
   int fifo_peak = 0;
+  int ready_falls_held = 0;
+  logic plane_in_tready_last = 1'b0;
   int frozen_edges = 0;
   int accepts_before_freeze = 0;
 
@@ -248,9 +271,13 @@ module tb_stream_in;
     if (rst && plane_in_tready) begin
       fail("tready high in reset");
     end
-    if (int'(dut.fifo_count) > DEPTH) begin
+    if (int'(dut.fifo_count) + int'(dut.accept) > DEPTH) begin
       fail("beat buffer overflow");
     end
+    if (!rst && dut.accept && plane_in_tready_last && !plane_in_tready) begin
+      ready_falls_held <= ready_falls_held + 1;
+    end
+    plane_in_tready_last <= plane_in_tready;
   end
 
   // sequencer: one grant at a time, each with a new slot and index base
@@ -300,7 +327,11 @@ module tb_stream_in;
     sw_lottery <= chance(sw_percent);
     iw_lottery <= chance(iw_percent);
     if (chance(1)) begin
-      sw_percent <= chance(70) ? 45 : (chance(50) ? 3 : 100);
+      if (directed != 0) begin
+        sw_percent <= chance(50) ? 0 : 100;
+      end else begin
+        sw_percent <= chance(70) ? 45 : (chance(50) ? 3 : 100);
+      end
     end
     if (chance(1)) begin
       iw_percent <= chance(70) ? 35 : (chance(50) ? 2 : 100);
@@ -416,6 +447,7 @@ module tb_stream_in;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     if (!$value$plusargs("error_rate=%d", error_rate)) error_rate = 1;
     if (!$value$plusargs("break=%d", break_check)) break_check = 0;
+    if (!$value$plusargs("directed=%d", directed)) directed = 0;
     random_state = 64'h9E3779B97F4A7C15 ^ 64'(seed);
     void'(random_word());
     groups = 5'(group_count);
@@ -462,12 +494,16 @@ module tb_stream_in;
     if (accepted != starts_since_reset * beats_per_pass) begin
       fail("extra beats accepted after the last pass");
     end
+    if (directed != 0 && ready_falls_held == 0) begin
+      fail("tready never fell with a taken beat in the pin register");
+    end
     if (errors_seen != flipped + break_check) begin
       fail($sformatf("stream errors %0d, wrong tlast beats %0d", errors_seen, flipped));
     end
     if (failures == 0) begin
-      $display("PASS tb_stream_in seed %0d groups %0d planes %0d passes %0d beats %0d errors %0d fifo peak %0d frozen edges %0d accepts as a freeze begins %0d",
-               seed, group_count, plane_count, pass_count, accepted, flipped, fifo_peak, frozen_edges, accepts_before_freeze);
+      $display("PASS tb_stream_in seed %0d groups %0d planes %0d passes %0d beats %0d errors %0d fifo peak %0d frozen edges %0d accepts as a freeze begins %0d ready falls with a held beat %0d",
+               seed, group_count, plane_count, pass_count, accepted, flipped, fifo_peak, frozen_edges, accepts_before_freeze,
+               ready_falls_held);
     end else begin
       $display("FAIL tb_stream_in seed %0d: %0d errors", seed, failures);
       $fatal(1, "tb_stream_in failed");

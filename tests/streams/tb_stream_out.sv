@@ -29,7 +29,9 @@ module tb_stream_out;
 
   // clocks and freeze, as the tile builds them
   logic clk = 1'b0;
-  logic rst = 1'b1;
+  logic rst_n = 1'b0;
+  logic rst_sync_n;
+  logic rst;
   logic ready_port;
   logic run_next;
   logic run = 1'b1;
@@ -38,6 +40,15 @@ module tb_stream_out;
   logic out_idle;
 
   always #5 clk = !clk;
+
+  reset_sync u_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (1'b0),
+    .rst_out_n (rst_sync_n)
+  );
+
+  assign rst = !rst_sync_n;
 
   logic plane_out_tready;
 
@@ -91,6 +102,8 @@ module tb_stream_out;
     .clk(gclk),
     .clk_free(clk),
     .rst(rst),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
     .groups(groups),
     .so_req(so_req),
     .so_slot(so_slot),
@@ -251,6 +264,13 @@ module tb_stream_out;
   logic        waiting_beat = 1'b0;
   logic        expect_next_beat = 1'b0;
   int          frozen_edges = 0;
+  logic        reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   always @(posedge clk) begin
     int plane;
@@ -270,6 +290,7 @@ module tb_stream_out;
         fail("tvalid high in reset");
       end
       received <= 0;
+      passes_seen <= 0;
       expect_pass_done <= 1'b0;
       held_valid <= 1'b0;
     end else begin
@@ -303,8 +324,14 @@ module tb_stream_out;
         received <= received + 1;
       end
     end
-    if (int'(4'(dut.issued - dut.popped)) > DEPTH - 2) begin
+    if (int'(4'(dut.issued + 4'(dut.granted) - dut.popped)) > DEPTH - 2) begin
       fail("skid buffer reserved beyond its freeze slack");
+    end
+    if (reset_seen && plane_out_tvalid != (dut.valid_q && !rst)) begin
+      fail("valid pin reset differs from the core reset");
+    end
+    if (reset_seen && dut.beat_select != 16'(1) << {dut.popped[2:0], dut.half}) begin
+      fail("beat select does not match popped and half");
     end
     if (int'(4'(dut.written - dut.popped)) > DEPTH) begin
       fail("skid buffer overflow");
@@ -355,9 +382,10 @@ module tb_stream_out;
     so_last = 1'b0;
     transfers = 0;
     repeat (4) @(posedge clk);
-    rst <= 1'b0;
+    rst_n <= 1'b1;
+    repeat (2) @(posedge clk);
 
-    // reset in mid-traffic, asserted between edges as the synchronizer does it
+    // reset in mid-traffic, through the synchronizer as in the tile
     if (reset_at > 0) begin
       cycles = 0;
       while (received < reset_at && cycles < 400000) begin
@@ -369,10 +397,9 @@ module tb_stream_out;
       end
       @(negedge clk);
       #2;
-      rst = 1'b1;
-      passes_seen = 0;
-      repeat (4) @(posedge clk);
-      rst <= 1'b0;
+      rst_n = 1'b0;
+      repeat (6) @(posedge clk);
+      rst_n <= 1'b1;
     end
 
     cycles = 0;
