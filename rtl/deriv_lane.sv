@@ -1,4 +1,4 @@
-// eighth-order axis derivative, binary16 taps to binary32, LATENCY 16
+// eighth-order axis derivative, binary16 taps to binary32, LATENCY 12
 module deriv_lane #(
   parameter int TAG_W = 1
 ) (
@@ -14,7 +14,7 @@ module deriv_lane #(
 );
 
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY = 16;
+  localparam int LATENCY = 12;
   /* verilator lint_on UNUSEDPARAM */
 
   // Only the first unit of each level carries valid and tag. The others get

@@ -1,4 +1,4 @@
-// binary32 + binary32, round to nearest even, LATENCY 4
+// binary32 + binary32, round to nearest even, LATENCY 3
 module fp_add32 #(
   parameter int TAG_W = 1
 ) (
@@ -13,7 +13,7 @@ module fp_add32 #(
   output logic [31:0]      result
 );
 
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 3;
 
   // Subnormal operands are taken as don't-care and results are assumed to stay
   // in the normal range, because the arithmetic of the tile never produces
@@ -30,118 +30,74 @@ module fp_add32 #(
   assign b_inf = (b[30:23] == 8'hFF) && (b[22:0] == 23'd0);
   assign b_nan = (b[30:23] == 8'hFF) && (b[22:0] != 23'd0);
 
-  // order by magnitude, both shift distances ahead of the choice
-  logic       swap;
-  logic [7:0] a_minus_b;
-  logic [7:0] b_minus_a;
+  // order by magnitude
+  logic        swap;
+  logic [31:0] larger;
+  logic [30:0] smaller;
+  logic [7:0]  a_minus_b;
+  logic [7:0]  b_minus_a;
+  logic [7:0]  distance;
 
   assign swap = a[30:0] < b[30:0];
+  assign larger = swap ? b : a;
+  assign smaller = swap ? a[30:0] : b[30:0];
   assign a_minus_b = a[30:23] - b[30:23];
   assign b_minus_a = b[30:23] - a[30:23];
+  assign distance = swap ? b_minus_a : a_minus_b;
 
-  // stage 1: operands and their order
-  logic        s1_swap;
-  logic [31:0] s1_a;
-  logic [31:0] s1_b;
-  logic        s1_a_hidden;
-  logic        s1_b_hidden;
-  logic [4:0]  s1_shift_b;
-  logic [4:0]  s1_shift_a;
+  // stage 1: ordered operands
+  logic        s1_sign;
+  logic [7:0]  s1_exp;
+  logic [23:0] s1_larger;
+  logic [23:0] s1_smaller;
+  logic [4:0]  s1_shift;
   logic        s1_subtract;
   logic        s1_nan;
   logic        s1_inf;
   logic        s1_inf_sign;
 
   always_ff @(posedge clk) begin
-    s1_swap <= swap;
-    s1_a <= a;
-    s1_b <= b;
-    s1_a_hidden <= a[30:23] != 8'd0;
-    s1_b_hidden <= b[30:23] != 8'd0;
-    s1_shift_b <= (a_minus_b > 8'd27) ? 5'd27 : a_minus_b[4:0];
-    s1_shift_a <= (b_minus_a > 8'd27) ? 5'd27 : b_minus_a[4:0];
+    s1_sign <= larger[31];
+    s1_exp <= larger[30:23];
+    s1_larger <= {larger[30:23] != 8'd0, larger[22:0]};
+    s1_smaller <= {smaller[30:23] != 8'd0, smaller[22:0]};
+    s1_shift <= (distance > 8'd27) ? 5'd27 : distance[4:0];
     s1_subtract <= a[31] ^ b[31];
     s1_nan <= a_nan || b_nan || (a_inf && b_inf && (a[31] ^ b[31]));
     s1_inf <= a_inf || b_inf;
     s1_inf_sign <= a_inf ? a[31] : b[31];
   end
 
-  // larger and smaller significands
-  logic        sign;
-  logic [7:0]  exponent;
-  logic [23:0] larger;
-  logic [23:0] smaller;
-  logic [4:0]  shift;
-
-  assign sign = s1_swap ? s1_b[31] : s1_a[31];
-  assign exponent = s1_swap ? s1_b[30:23] : s1_a[30:23];
-  assign larger = s1_swap ? {s1_b_hidden, s1_b[22:0]} : {s1_a_hidden, s1_a[22:0]};
-  assign smaller = s1_swap ? {s1_a_hidden, s1_a[22:0]} : {s1_b_hidden, s1_b[22:0]};
-  assign shift = s1_swap ? s1_shift_a : s1_shift_b;
-
   // align the smaller significand, three extra bits with sticky at the bottom
   logic [53:0] smaller_wide;
+  logic [26:0] aligned;
 
-  assign smaller_wide = {smaller, 3'b000, 27'd0} >> shift;
+  assign smaller_wide = {s1_smaller, 3'b000, 27'd0} >> s1_shift;
+  assign aligned = {smaller_wide[53:28], smaller_wide[27] || (smaller_wide[26:0] != 27'd0)};
 
-  // stage 2: aligned operands
+  // significand sum, leading one at bit 27, 26 or 25 unless cancelled
+  logic [27:0] sum;
+
+  assign sum = s1_subtract ? {1'b0, s1_larger, 3'b000} - {1'b0, aligned}
+                           : {1'b0, s1_larger, 3'b000} + {1'b0, aligned};
+
+  // stage 2: raw sum
   logic        s2_sign;
   logic [7:0]  s2_exp;
-  logic [23:0] s2_larger;
-  logic [26:0] s2_aligned;
+  logic [27:0] total;
   logic        s2_subtract;
   logic        s2_nan;
   logic        s2_inf;
   logic        s2_inf_sign;
 
   always_ff @(posedge clk) begin
-    s2_sign <= sign;
-    s2_exp <= exponent;
-    s2_larger <= larger;
-    s2_aligned <= {smaller_wide[53:28], smaller_wide[27] || (smaller_wide[26:0] != 27'd0)};
+    s2_sign <= s1_sign;
+    s2_exp <= s1_exp;
+    total <= sum;
     s2_subtract <= s1_subtract;
     s2_nan <= s1_nan;
     s2_inf <= s1_inf;
     s2_inf_sign <= s1_inf_sign;
-  end
-
-  // significand sum, leading one at bit 27, 26 or 25 unless cancelled
-  logic [27:0] sum;
-
-  assign sum = s2_subtract ? {1'b0, s2_larger, 3'b000} - {1'b0, s2_aligned}
-                           : {1'b0, s2_larger, 3'b000} + {1'b0, s2_aligned};
-
-  // leading zeros below bit 25, for the near path
-  logic [4:0] sum_zeros;
-
-  always_comb begin
-    sum_zeros = 5'd25;
-    for (int i = 0; i <= 24; i++) begin
-      if (sum[i]) begin
-        sum_zeros = 5'(24 - i);
-      end
-    end
-  end
-
-  // stage 3: raw sum
-  logic        s3_sign;
-  logic [7:0]  s3_exp;
-  logic [27:0] total;
-  logic [4:0]  zeros;
-  logic        s3_subtract;
-  logic        s3_nan;
-  logic        s3_inf;
-  logic        s3_inf_sign;
-
-  always_ff @(posedge clk) begin
-    s3_sign <= s2_sign;
-    s3_exp <= s2_exp;
-    total <= sum;
-    zeros <= sum_zeros;
-    s3_subtract <= s2_subtract;
-    s3_nan <= s2_nan;
-    s3_inf <= s2_inf;
-    s3_inf_sign <= s2_inf_sign;
   end
 
   // far path: shift by at most two, then round
@@ -155,13 +111,13 @@ module fp_add32 #(
   always_comb begin
     if (total[27]) begin
       far_normal = total[26:0];
-      far_exp = s3_exp + 8'd1;
+      far_exp = s2_exp + 8'd1;
     end else if (total[26]) begin
       far_normal = {total[25:0], 1'b0};
-      far_exp = s3_exp;
+      far_exp = s2_exp;
     end else begin
       far_normal = {total[24:0], 2'b00};
-      far_exp = s3_exp - 8'd1;
+      far_exp = s2_exp - 8'd1;
     end
   end
 
@@ -171,13 +127,23 @@ module fp_add32 #(
   assign far_result = {far_exp, far_normal[26:4]} + {30'd0, round_up};
 
   // near path: cancellation of close operands, exact, so no rounding
+  logic [4:0]  zeros;
   logic [22:0] near_fraction;
   logic [7:0]  near_exp;
 
-  assign near_fraction = total[23:1] << zeros;
-  assign near_exp = s3_exp - 8'd2 - {3'b000, zeros};
+  always_comb begin
+    zeros = 5'd25;
+    for (int i = 0; i <= 24; i++) begin
+      if (total[i]) begin
+        zeros = 5'(24 - i);
+      end
+    end
+  end
 
-  // stage 4: select and pack
+  assign near_fraction = total[23:1] << zeros;
+  assign near_exp = s2_exp - 8'd2 - {3'b000, zeros};
+
+  // stage 3: select and pack
   logic        cancelled;
   logic        zero_sum;
   logic [31:0] packed_result;
@@ -186,16 +152,16 @@ module fp_add32 #(
   assign zero_sum = total == 28'd0;
 
   always_comb begin
-    if (s3_nan) begin
+    if (s2_nan) begin
       packed_result = 32'h7FC0_0000;
-    end else if (s3_inf) begin
-      packed_result = {s3_inf_sign, 8'hFF, 23'd0};
+    end else if (s2_inf) begin
+      packed_result = {s2_inf_sign, 8'hFF, 23'd0};
     end else if (zero_sum) begin
-      packed_result = {s3_sign && !s3_subtract, 31'd0};
+      packed_result = {s2_sign && !s2_subtract, 31'd0};
     end else if (cancelled) begin
-      packed_result = {s3_sign, near_exp, near_fraction};
+      packed_result = {s2_sign, near_exp, near_fraction};
     end else begin
-      packed_result = {s3_sign, far_result};
+      packed_result = {s2_sign, far_result};
     end
   end
 

@@ -1,4 +1,4 @@
-// binary16 x binary16 to binary32, exact, LATENCY 3, or 4 with the operand stage
+// binary16 x binary16 to binary32, exact, LATENCY 2, or 3 with the operand stage
 module fp_mul16 #(
   parameter int TAG_W = 1,
   parameter bit OPERAND_STAGE = 1'b0
@@ -14,7 +14,7 @@ module fp_mul16 #(
   output logic [31:0]      result
 );
 
-  localparam int LATENCY = OPERAND_STAGE ? 4 : 3;
+  localparam int LATENCY = OPERAND_STAGE ? 3 : 2;
 
   // Operand registers by the multiplier, with the hidden bits decoded, so that
   // the product starts from local flops when the operands come from far away.
@@ -78,85 +78,54 @@ module fp_mul16 #(
   assign a_scale = a_hidden ? {1'b0, a_exp} : 6'd1;
   assign b_scale = b_hidden ? {1'b0, b_exp} : 6'd1;
 
-  // leading zeros of each significand, whose sum places the product's leading
-  // one to within a bit, so that the count need not wait for the product
-  logic [3:0] a_zeros;
-  logic [3:0] b_zeros;
-
-  always_comb begin
-    a_zeros = 4'd11;
-    b_zeros = 4'd11;
-    for (int i = 0; i <= 10; i++) begin
-      if (a_sig[i]) begin
-        a_zeros = 4'(10 - i);
-      end
-      if (b_sig[i]) begin
-        b_zeros = 4'(10 - i);
-      end
-    end
-  end
-
-  // stage 1: partial products of the upper and lower bits of b
-  logic [16:0] s1_high;
-  logic [15:0] s1_low;
+  // stage 1: raw product
+  logic [21:0] s1_product;
   logic [5:0]  s1_scale;
-  logic [4:0]  s1_zeros;
   logic        s1_sign;
   logic        s1_zero;
   logic        s1_inf;
   logic        s1_nan;
 
   always_ff @(posedge clk) begin
-    s1_high <= a_sig * b_sig[10:5];
-    s1_low <= a_sig * b_sig[4:0];
+    s1_product <= a_sig * b_sig;
     s1_scale <= a_scale + b_scale;
-    s1_zeros <= {1'b0, a_zeros} + {1'b0, b_zeros};
     s1_sign <= a_sign ^ b_sign;
     s1_zero <= a_zero || b_zero;
     s1_inf <= a_inf || b_inf;
     s1_nan <= a_nan || b_nan || (a_inf && b_zero) || (a_zero && b_inf);
   end
 
-  // stage 2: product, and the exponent for a leading one at bit 21
-  logic [21:0] s2_product;
-  logic [4:0]  s2_zeros;
-  logic [7:0]  s2_exp;
-  logic        s2_sign;
-  logic        s2_zero;
-  logic        s2_inf;
-  logic        s2_nan;
+  // leading zeros of the product
+  logic [4:0] zeros;
 
-  always_ff @(posedge clk) begin
-    s2_product <= {s1_high, 5'd0} + {6'd0, s1_low};
-    s2_zeros <= s1_zeros;
-    s2_exp <= 8'd98 + {2'b00, s1_scale} - {3'b000, s1_zeros};
-    s2_sign <= s1_sign;
-    s2_zero <= s1_zero;
-    s2_inf <= s1_inf;
-    s2_nan <= s1_nan;
+  always_comb begin
+    zeros = 5'd21;
+    for (int i = 0; i <= 21; i++) begin
+      if (s1_product[i]) begin
+        zeros = 5'(21 - i);
+      end
+    end
   end
 
-  // normalise, the shift by the operands' zeros leaves the leading one at bit 21 or 20
-  logic [21:0] shifted;
+  // normalise
   logic [20:0] fraction;
   logic [7:0]  exponent;
 
-  assign shifted = s2_product << s2_zeros;
-  assign fraction = shifted[21] ? shifted[20:0] : {shifted[19:0], 1'b0};
-  assign exponent = shifted[21] ? s2_exp : s2_exp - 8'd1;
+  assign fraction = 21'(s1_product << zeros);
+  assign exponent = 8'd98 + {2'b00, s1_scale} - {3'b000, zeros};
 
-  // stage 3: pack
+  // stage 2: pack
   logic [31:0] packed_result;
 
   always_comb begin
-    if (s2_nan) begin
+    if (s1_nan) begin
       packed_result = 32'h7FC0_0000;
-    end else if (s2_inf) begin
-      packed_result = {s2_sign, 8'hFF, 23'd0};
-    end else if (s2_zero) begin
-      packed_result = {s2_sign, 31'd0};
+    end else if (s1_inf) begin
+      packed_result = {s1_sign, 8'hFF, 23'd0};
+    end else if (s1_zero) begin
+      packed_result = {s1_sign, 31'd0};
     end else begin
-      packed_result = {s2_sign, exponent, fraction, 2'b00};
+      packed_result = {s1_sign, exponent, fraction, 2'b00};
     end
   end
 

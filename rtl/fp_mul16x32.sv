@@ -1,4 +1,4 @@
-// binary16 x binary32, round to nearest even, LATENCY 4
+// binary16 x binary32, round to nearest even, LATENCY 3
 module fp_mul16x32 #(
   parameter int TAG_W = 1
 ) (
@@ -13,7 +13,7 @@ module fp_mul16x32 #(
   output logic [31:0]      result
 );
 
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 3;
 
   // A subnormal binary32 operand is taken as don't-care and the product is
   // assumed to stay in the normal range, because the arithmetic of the tile
@@ -54,8 +54,7 @@ module fp_mul16x32 #(
   // stage 1: normalised operands
   logic [10:0] s1_a_sig;
   logic [22:0] s1_b_frac;
-  logic [8:0]  s1_scale;
-  logic [3:0]  s1_a_zeros;
+  logic [8:0]  s1_exp;
   logic        s1_sign;
   logic        s1_zero;
   logic        s1_inf;
@@ -64,67 +63,38 @@ module fp_mul16x32 #(
   always_ff @(posedge clk) begin
     s1_a_sig <= a_sig << a_zeros;
     s1_b_frac <= b[22:0];
-    s1_scale <= {4'd0, a_scale} + {1'b0, b[30:23]};
-    s1_a_zeros <= a_zeros;
+    s1_exp <= {4'd0, a_scale} + {1'b0, b[30:23]} - {5'd0, a_zeros};
     s1_sign <= a[15] ^ b[31];
     s1_zero <= a_zero || b_zero;
     s1_inf <= a_inf || b_inf;
     s1_nan <= a_nan || b_nan || (a_inf && b_zero) || (a_zero && b_inf);
   end
 
-  // stage 2: partial products of four six-bit slices of the binary32 significand
-  logic [23:0] b_sig;
-  logic [16:0] product_0;
-  logic [16:0] product_1;
-  logic [16:0] product_2;
-  logic [16:0] product_3;
+  // stage 2: two partial products, so that no stage holds the whole multiplier
+  logic [22:0] product_high;
+  logic [22:0] product_low;
   logic [8:0]  s2_exp;
   logic        s2_sign;
   logic        s2_zero;
   logic        s2_inf;
   logic        s2_nan;
 
-  assign b_sig = {1'b1, s1_b_frac};
-
   always_ff @(posedge clk) begin
-    product_0 <= s1_a_sig * b_sig[5:0];
-    product_1 <= s1_a_sig * b_sig[11:6];
-    product_2 <= s1_a_sig * b_sig[17:12];
-    product_3 <= s1_a_sig * b_sig[23:18];
-    s2_exp <= s1_scale - {5'd0, s1_a_zeros};
+    product_high <= s1_a_sig * {1'b1, s1_b_frac[22:12]};
+    product_low <= s1_a_sig * s1_b_frac[11:0];
+    s2_exp <= s1_exp;
     s2_sign <= s1_sign;
     s2_zero <= s1_zero;
     s2_inf <= s1_inf;
     s2_nan <= s1_nan;
   end
 
-  // full product, the leading one is at bit 34 or 33
-  logic [34:0] product;
+  // full product, its low twelve bits are those of the low part
+  logic [22:0] upper;
 
-  assign product = {product_3, 18'd0} + {6'd0, product_2, 12'd0} + {12'd0, product_1, 6'd0} + {18'd0, product_0};
+  assign upper = product_high + {12'd0, product_low[22:12]};
 
-  // stage 3: product bits above the sticky ones, and both exponents
-  logic [25:0] upper;
-  logic        low_sticky;
-  logic [7:0]  exp_high;
-  logic [7:0]  exp_low;
-  logic        s3_sign;
-  logic        s3_zero;
-  logic        s3_inf;
-  logic        s3_nan;
-
-  always_ff @(posedge clk) begin
-    upper <= product[34:9];
-    low_sticky <= product[8:0] != 9'd0;
-    exp_high <= 8'(s2_exp - 9'd14);
-    exp_low <= 8'(s2_exp - 9'd15);
-    s3_sign <= s2_sign;
-    s3_zero <= s2_zero;
-    s3_inf <= s2_inf;
-    s3_nan <= s2_nan;
-  end
-
-  // normalise
+  // normalise, the leading one is at bit 34 or 33
   logic [23:0] normal;
   logic [7:0]  exponent;
   logic        guard;
@@ -133,14 +103,14 @@ module fp_mul16x32 #(
   logic [30:0] rounded;
 
   always_comb begin
-    if (upper[25]) begin
-      normal = upper[24:1];
-      exponent = exp_high;
-      sticky = upper[0] || low_sticky;
+    if (upper[22]) begin
+      normal = {upper[21:0], product_low[11:10]};
+      exponent = 8'(s2_exp - 9'd14);
+      sticky = product_low[9:0] != 10'd0;
     end else begin
-      normal = upper[23:0];
-      exponent = exp_low;
-      sticky = low_sticky;
+      normal = {upper[20:0], product_low[11:9]};
+      exponent = 8'(s2_exp - 9'd15);
+      sticky = product_low[8:0] != 9'd0;
     end
   end
 
@@ -148,18 +118,18 @@ module fp_mul16x32 #(
   assign round_up = guard && (sticky || normal[1]);
   assign rounded = {exponent, normal[23:1]} + {30'd0, round_up};
 
-  // stage 4: pack
+  // stage 3: pack
   logic [31:0] packed_result;
 
   always_comb begin
-    if (s3_nan) begin
+    if (s2_nan) begin
       packed_result = 32'h7FC0_0000;
-    end else if (s3_inf) begin
-      packed_result = {s3_sign, 8'hFF, 23'd0};
-    end else if (s3_zero) begin
-      packed_result = {s3_sign, 31'd0};
+    end else if (s2_inf) begin
+      packed_result = {s2_sign, 8'hFF, 23'd0};
+    end else if (s2_zero) begin
+      packed_result = {s2_sign, 31'd0};
     end else begin
-      packed_result = {s3_sign, rounded};
+      packed_result = {s2_sign, rounded};
     end
   end
 

@@ -1,4 +1,4 @@
-// binary32 to binary16, round to nearest even, LATENCY 2
+// binary32 to binary16, round to nearest even, LATENCY 1
 module fp_round16 #(
   parameter int TAG_W = 1
 ) (
@@ -12,7 +12,7 @@ module fp_round16 #(
   output logic [15:0]      result
 );
 
-  localparam int LATENCY = 2;
+  localparam int LATENCY = 1;
 
   // operand fields
   logic       sign;
@@ -50,40 +50,25 @@ module fp_round16 #(
   assign shifted = 35'({exp != 8'd0, a[22:0], 12'd0} >> shift);
   assign exp_field = tiny ? 5'd0 : 5'(exp - 8'd112);
 
-  // stage 1: aligned fraction with guard and sticky
-  logic        s1_sign;
-  logic        s1_nan;
-  logic        s1_huge;
-  logic [4:0]  s1_exp_field;
-  logic [9:0]  s1_fraction;
-  logic        s1_guard;
-  logic        s1_sticky;
-
-  always_ff @(posedge clk) begin
-    s1_sign <= sign;
-    s1_nan <= is_nan;
-    s1_huge <= is_inf || overflow;
-    s1_exp_field <= exp_field;
-    s1_fraction <= shifted[34:25];
-    s1_guard <= shifted[24];
-    s1_sticky <= shifted[23:0] != 24'd0;
-  end
-
   // round, a carry out of the fraction moves into the exponent
+  logic        guard;
+  logic        sticky;
   logic        round_up;
   logic [14:0] rounded;
 
-  assign round_up = s1_guard && (s1_sticky || s1_fraction[0]);
-  assign rounded = {s1_exp_field, s1_fraction} + {14'd0, round_up};
+  assign guard = shifted[24];
+  assign sticky = shifted[23:0] != 24'd0;
+  assign round_up = guard && (sticky || shifted[25]);
+  assign rounded = {exp_field, shifted[34:25]} + {14'd0, round_up};
 
-  // stage 2: pack
+  // pack
   always_ff @(posedge clk) begin
-    if (s1_nan) begin
+    if (is_nan) begin
       result <= 16'h7E00;
-    end else if (s1_huge) begin
-      result <= {s1_sign, 15'h7C00};
+    end else if (is_inf || overflow) begin
+      result <= {sign, 15'h7C00};
     end else begin
-      result <= {s1_sign, rounded};
+      result <= {sign, rounded};
     end
   end
 

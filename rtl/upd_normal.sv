@@ -1,4 +1,4 @@
-// normal stress update s + ((ca * e1 + cb * e2) + cc * e3), LATENCY 18
+// normal stress update s + ((ca * e1 + cb * e2) + cc * e3), LATENCY 13
 module upd_normal #(
   parameter int TAG_W = 1
 ) (
@@ -19,7 +19,7 @@ module upd_normal #(
 );
 
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY = 18;
+  localparam int LATENCY = 13;
   /* verilator lint_on UNUSEDPARAM */
 
   // Operands that are needed later travel in the tags of the units. The

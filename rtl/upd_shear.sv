@@ -1,4 +1,4 @@
-// shear stress update s + c * (dp + dq), LATENCY 14
+// shear stress update s + c * (dp + dq), LATENCY 10
 module upd_shear #(
   parameter int TAG_W = 1
 ) (
@@ -16,7 +16,7 @@ module upd_shear #(
 );
 
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY = 14;
+  localparam int LATENCY = 10;
   /* verilator lint_on UNUSEDPARAM */
 
   // Operands that are needed later travel in the tags of the units.

@@ -1,4 +1,4 @@
-// velocity update v + b * ((dx + dy) + dz), LATENCY 18
+// velocity update v + b * ((dx + dy) + dz), LATENCY 13
 module upd_velocity #(
   parameter int TAG_W = 1
 ) (
@@ -17,7 +17,7 @@ module upd_velocity #(
 );
 
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY = 18;
+  localparam int LATENCY = 13;
   /* verilator lint_on UNUSEDPARAM */
 
   // Operands that are needed later travel in the tags of the units.

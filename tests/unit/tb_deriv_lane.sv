@@ -3,7 +3,7 @@ module tb_deriv_lane;
   localparam string NAME = "deriv_lane";
   localparam int IN_W = 192;
   localparam int OUT_W = 32;
-  localparam int LATENCY = 16;
+  localparam int LATENCY = 12;
 
 `include "unit_driver.svh"
 

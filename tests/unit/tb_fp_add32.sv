@@ -3,7 +3,7 @@ module tb_fp_add32;
   localparam string NAME = "fp_add32";
   localparam int IN_W = 64;
   localparam int OUT_W = 32;
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 3;
 
 `include "unit_driver.svh"
 

@@ -3,7 +3,7 @@ module tb_fp_mul16;
   localparam string NAME = "fp_mul16";
   localparam int IN_W = 32;
   localparam int OUT_W = 32;
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 2;
 
 `include "unit_driver.svh"
 

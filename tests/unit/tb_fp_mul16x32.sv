@@ -3,7 +3,7 @@ module tb_fp_mul16x32;
   localparam string NAME = "fp_mul16x32";
   localparam int IN_W = 48;
   localparam int OUT_W = 32;
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 3;
 
 `include "unit_driver.svh"
 

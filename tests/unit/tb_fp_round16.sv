@@ -3,7 +3,7 @@ module tb_fp_round16;
   localparam string NAME = "fp_round16";
   localparam int IN_W = 32;
   localparam int OUT_W = 16;
-  localparam int LATENCY = 2;
+  localparam int LATENCY = 1;
 
 `include "unit_driver.svh"
 

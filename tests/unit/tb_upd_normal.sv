@@ -3,7 +3,7 @@ module tb_upd_normal;
   localparam string NAME = "upd_normal";
   localparam int IN_W = 160;
   localparam int OUT_W = 16;
-  localparam int LATENCY = 18;
+  localparam int LATENCY = 13;
 
 `include "unit_driver.svh"
 

@@ -3,7 +3,7 @@ module tb_upd_shear;
   localparam string NAME = "upd_shear";
   localparam int IN_W = 96;
   localparam int OUT_W = 16;
-  localparam int LATENCY = 14;
+  localparam int LATENCY = 10;
 
 `include "unit_driver.svh"
 

@@ -3,7 +3,7 @@ module tb_upd_velocity;
   localparam string NAME = "upd_velocity";
   localparam int IN_W = 128;
   localparam int OUT_W = 16;
-  localparam int LATENCY = 18;
+  localparam int LATENCY = 13;
 
 `include "unit_driver.svh"
 

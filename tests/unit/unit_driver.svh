@@ -99,7 +99,7 @@
     in_valid = 1'b0;
     in_tag = '0;
     operands = '0;
-    repeat (dut.LATENCY + 4) begin
+    repeat (LATENCY + 4) begin
       @(negedge clk);
       in_valid = 1'($urandom);
       operands = {(IN_W / 32 + 1){$urandom}};
@@ -133,7 +133,7 @@
           operands = vector_in[index];
           flight_index.push_back(index);
           flight_tag.push_back(in_tag);
-          flight_due.push_back(cycle + dut.LATENCY);
+          flight_due.push_back(cycle + LATENCY);
         end else begin
           in_valid = 1'b0;
           in_tag = 8'($urandom);
@@ -144,13 +144,11 @@
 
     // nothing may follow the last vector
     in_valid = 1'b0;
-    repeat (dut.LATENCY + 2) begin
+    repeat (LATENCY + 2) begin
       @(negedge clk);
       check_output();
     end
 
-    // results are timed by the module's own LATENCY, and that figure must
-    // still be the one that the instantiating units are built for
     if (dut.LATENCY != LATENCY) begin
       fail($sformatf("module LATENCY %0d, bench expects %0d", dut.LATENCY, LATENCY));
     end
