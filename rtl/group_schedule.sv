@@ -17,10 +17,10 @@ module group_schedule #(
   // last, so that the control can register them before they are issued.
   // An op is {valid, old word, type or field, word}, and a depth read takes both ports.
   if (LANES == 1) begin : g_lanes_1
-    // lane latency 16, update latencies 18, 18 and 14
+    // lane latency 12, update latencies 13, 13 and 10
     assign frame_last = 8'd143;
     assign consume_delay = 8'd8;
-    assign material_cycle = 8'd5;
+    assign material_cycle = 8'd1;
     assign stress_lag = 3'd1;
 
     always_comb begin
@@ -91,6 +91,9 @@ module group_schedule #(
         8'd15: begin
           stress_next = {1'b1, 1'b1, 5'd8, 3'd0};
         end
+        8'd16: begin
+          stress_next = {1'b1, 1'b1, 5'd6, 3'd0};
+        end
         8'd17: begin
           velocity_next = {1'b1, 1'b0, 5'd7, 3'd0};
         end
@@ -99,7 +102,6 @@ module group_schedule #(
         end
         8'd19: begin
           velocity_next = {1'b1, 1'b0, 5'd7, 3'd2};
-          stress_next = {1'b1, 1'b1, 5'd6, 3'd0};
         end
         8'd20: begin
           velocity_next = {1'b1, 1'b0, 5'd7, 3'd3};
@@ -129,6 +131,9 @@ module group_schedule #(
         8'd35: begin
           stress_next = {1'b1, 1'b0, 5'd9, 3'd2};
         end
+        8'd39: begin
+          velocity_next = {1'b1, 1'b1, 5'd1, 3'd0};
+        end
         8'd41: begin
           stress_next = {1'b1, 1'b0, 5'd10, 3'd0};
         end
@@ -136,7 +141,6 @@ module group_schedule #(
           stress_next = {1'b1, 1'b0, 5'd10, 3'd1};
         end
         8'd43: begin
-          velocity_next = {1'b1, 1'b1, 5'd1, 3'd0};
           stress_next = {1'b1, 1'b0, 5'd10, 3'd2};
         end
         8'd44: begin
@@ -204,6 +208,9 @@ module group_schedule #(
         8'd83: begin
           stress_next = {1'b1, 1'b0, 5'd15, 3'd2};
         end
+        8'd87: begin
+          velocity_next = {1'b1, 1'b1, 5'd2, 3'd0};
+        end
         8'd89: begin
           stress_next = {1'b1, 1'b0, 5'd16, 3'd0};
         end
@@ -211,7 +218,6 @@ module group_schedule #(
           stress_next = {1'b1, 1'b0, 5'd16, 3'd1};
         end
         8'd91: begin
-          velocity_next = {1'b1, 1'b1, 5'd2, 3'd0};
           stress_next = {1'b1, 1'b0, 5'd16, 3'd2};
         end
         8'd92: begin
@@ -246,10 +252,10 @@ module group_schedule #(
       endcase
     end
   end else if (LANES == 2) begin : g_lanes_2
-    // lane latency 16, update latencies 18, 18 and 14
+    // lane latency 12, update latencies 13, 13 and 10
     assign frame_last = 8'd71;
     assign consume_delay = 8'd12;
-    assign material_cycle = 8'd13;
+    assign material_cycle = 8'd9;
     assign stress_lag = 3'd2;
 
     always_comb begin
@@ -302,23 +308,24 @@ module group_schedule #(
           velocity_next = {1'b1, 1'b0, 5'd2, 3'd0};
         end
         8'd11: begin
-          velocity_next = {1'b1, 1'b0, 5'd6, 3'd0};
+          velocity_next = {1'b1, 1'b1, 5'd0, 3'd0};
           stress_next = {1'b1, 1'b1, 5'd3, 3'd0};
         end
         8'd12: begin
-          velocity_next = {1'b1, 1'b0, 5'd6, 3'd1};
+          velocity_next = {1'b1, 1'b0, 5'd6, 3'd0};
           stress_next = {1'b1, 1'b1, 5'd4, 3'd0};
         end
         8'd13: begin
-          velocity_next = {1'b1, 1'b0, 5'd6, 3'd2};
+          velocity_next = {1'b1, 1'b0, 5'd6, 3'd1};
           stress_next = {1'b1, 1'b1, 5'd5, 3'd0};
         end
         8'd14: begin
-          velocity_next = {1'b1, 1'b0, 5'd7, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd6, 3'd2};
           stress_next = {1'b1, 1'b1, 5'd7, 3'd0};
         end
         8'd15: begin
-          velocity_next = {1'b1, 1'b1, 5'd0, 3'd0};
+          velocity_next = {1'b1, 1'b0, 5'd7, 3'd0};
+          stress_next = {1'b1, 1'b1, 5'd8, 3'd0};
         end
         8'd16: begin
           velocity_next = {1'b1, 1'b0, 5'd7, 3'd1};
@@ -332,7 +339,6 @@ module group_schedule #(
         end
         8'd19: begin
           velocity_next = {1'b1, 1'b0, 5'd7, 3'd3};
-          stress_next = {1'b1, 1'b1, 5'd8, 3'd0};
         end
         8'd20: begin
           velocity_next = {1'b1, 1'b0, 5'd7, 3'd4};
@@ -348,6 +354,9 @@ module group_schedule #(
         8'd23: begin
           velocity_next = {1'b1, 1'b0, 5'd7, 3'd7};
           stress_next = {1'b1, 1'b0, 5'd9, 3'd2};
+        end
+        8'd24: begin
+          stress_next = {1'b1, 1'b1, 5'd6, 3'd0};
         end
         8'd25: begin
           stress_next = {1'b1, 1'b0, 5'd10, 3'd0};
@@ -380,9 +389,11 @@ module group_schedule #(
         end
         8'd34: begin
           velocity_next = {1'b1, 1'b0, 5'd12, 3'd1};
-          stress_next = {1'b1, 1'b1, 5'd6, 3'd0};
         end
         8'd35: begin
+          velocity_next = {1'b1, 1'b1, 5'd1, 3'd0};
+        end
+        8'd36: begin
           velocity_next = {1'b1, 1'b0, 5'd12, 3'd2};
         end
         8'd37: begin
@@ -392,30 +403,29 @@ module group_schedule #(
           velocity_next = {1'b1, 1'b0, 5'd13, 3'd1};
         end
         8'd39: begin
-          velocity_next = {1'b1, 1'b1, 5'd1, 3'd0};
-        end
-        8'd40: begin
           velocity_next = {1'b1, 1'b0, 5'd13, 3'd2};
         end
-        8'd41: begin
+        8'd40: begin
           velocity_next = {1'b1, 1'b0, 5'd13, 3'd3};
+        end
+        8'd41: begin
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd4};
         end
         8'd42: begin
           depth_next = 1'b1;
           velocity_next = {1'b1, 1'b0, 5'd11, 3'd0};
         end
         8'd43: begin
-          velocity_next = {1'b1, 1'b0, 5'd13, 3'd4};
-        end
-        8'd44: begin
           velocity_next = {1'b1, 1'b0, 5'd13, 3'd5};
         end
-        8'd45: begin
+        8'd44: begin
           velocity_next = {1'b1, 1'b0, 5'd13, 3'd6};
+        end
+        8'd45: begin
+          velocity_next = {1'b1, 1'b0, 5'd13, 3'd7};
           stress_next = {1'b1, 1'b0, 5'd15, 3'd0};
         end
         8'd46: begin
-          velocity_next = {1'b1, 1'b0, 5'd13, 3'd7};
           stress_next = {1'b1, 1'b0, 5'd15, 3'd1};
         end
         8'd47: begin
@@ -449,7 +459,7 @@ module group_schedule #(
         8'd57: begin
           stress_next = {1'b1, 1'b0, 5'd16, 3'd7};
         end
-        8'd63: begin
+        8'd59: begin
           velocity_next = {1'b1, 1'b1, 5'd2, 3'd0};
         end
         8'd66: begin
@@ -465,10 +475,10 @@ module group_schedule #(
       endcase
     end
   end else if (LANES == 3) begin : g_lanes_3
-    // lane latency 16, update latencies 18, 18 and 14
-    assign frame_last = 8'd55;
-    assign consume_delay = 8'd14;
-    assign material_cycle = 8'd11;
+    // lane latency 12, update latencies 13, 13 and 10
+    assign frame_last = 8'd53;
+    assign consume_delay = 8'd15;
+    assign material_cycle = 8'd10;
     assign stress_lag = 3'd2;
 
     always_comb begin
@@ -540,124 +550,126 @@ module group_schedule #(
           velocity_next = {1'b1, 1'b0, 5'd7, 3'd1};
         end
         8'd16: begin
-          depth_next = 1'b1;
-          velocity_next = {1'b1, 1'b0, 5'd5, 3'd0};
-        end
-        8'd17: begin
           velocity_next = {1'b1, 1'b0, 5'd7, 3'd2};
           stress_next = {1'b1, 1'b1, 5'd8, 3'd0};
         end
+        8'd17: begin
+          depth_next = 1'b1;
+          velocity_next = {1'b1, 1'b0, 5'd5, 3'd0};
+        end
         8'd18: begin
           velocity_next = {1'b1, 1'b0, 5'd7, 3'd3};
-          stress_next = {1'b1, 1'b0, 5'd9, 3'd0};
         end
         8'd19: begin
           velocity_next = {1'b1, 1'b0, 5'd7, 3'd4};
-          stress_next = {1'b1, 1'b0, 5'd9, 3'd1};
+          stress_next = {1'b1, 1'b0, 5'd9, 3'd0};
         end
         8'd20: begin
           velocity_next = {1'b1, 1'b0, 5'd7, 3'd5};
-          stress_next = {1'b1, 1'b0, 5'd9, 3'd2};
+          stress_next = {1'b1, 1'b0, 5'd9, 3'd1};
         end
         8'd21: begin
           velocity_next = {1'b1, 1'b0, 5'd7, 3'd6};
-          stress_next = {1'b1, 1'b0, 5'd10, 3'd0};
+          stress_next = {1'b1, 1'b0, 5'd9, 3'd2};
         end
         8'd22: begin
           velocity_next = {1'b1, 1'b0, 5'd7, 3'd7};
-          stress_next = {1'b1, 1'b0, 5'd10, 3'd1};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd0};
         end
         8'd23: begin
           velocity_next = {1'b1, 1'b1, 5'd0, 3'd0};
-          stress_next = {1'b1, 1'b0, 5'd10, 3'd2};
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd1};
         end
         8'd24: begin
+          stress_next = {1'b1, 1'b0, 5'd10, 3'd2};
+        end
+        8'd25: begin
           depth_next = 1'b1;
           velocity_next = {1'b1, 1'b0, 5'd8, 3'd0};
         end
-        8'd25: begin
+        8'd26: begin
           stress_next = {1'b1, 1'b0, 5'd10, 3'd3};
         end
-        8'd26: begin
+        8'd27: begin
           velocity_next = {1'b1, 1'b0, 5'd12, 3'd0};
           stress_next = {1'b1, 1'b0, 5'd10, 3'd4};
         end
-        8'd27: begin
+        8'd28: begin
           velocity_next = {1'b1, 1'b0, 5'd12, 3'd1};
           stress_next = {1'b1, 1'b0, 5'd10, 3'd5};
         end
-        8'd28: begin
+        8'd29: begin
           velocity_next = {1'b1, 1'b0, 5'd12, 3'd2};
           stress_next = {1'b1, 1'b0, 5'd10, 3'd6};
         end
-        8'd29: begin
+        8'd30: begin
           velocity_next = {1'b1, 1'b0, 5'd13, 3'd0};
           stress_next = {1'b1, 1'b0, 5'd10, 3'd7};
         end
-        8'd30: begin
+        8'd31: begin
           velocity_next = {1'b1, 1'b0, 5'd13, 3'd1};
           stress_next = {1'b1, 1'b1, 5'd6, 3'd0};
         end
-        8'd31: begin
+        8'd32: begin
           velocity_next = {1'b1, 1'b0, 5'd13, 3'd2};
         end
-        8'd32: begin
+        8'd33: begin
           depth_next = 1'b1;
           velocity_next = {1'b1, 1'b0, 5'd11, 3'd0};
         end
-        8'd33: begin
+        8'd34: begin
           velocity_next = {1'b1, 1'b0, 5'd13, 3'd3};
         end
-        8'd34: begin
+        8'd35: begin
           velocity_next = {1'b1, 1'b0, 5'd13, 3'd4};
           stress_next = {1'b1, 1'b0, 5'd15, 3'd0};
         end
-        8'd35: begin
+        8'd36: begin
           velocity_next = {1'b1, 1'b0, 5'd13, 3'd5};
           stress_next = {1'b1, 1'b0, 5'd15, 3'd1};
         end
-        8'd36: begin
+        8'd37: begin
           velocity_next = {1'b1, 1'b0, 5'd13, 3'd6};
           stress_next = {1'b1, 1'b0, 5'd15, 3'd2};
         end
-        8'd37: begin
+        8'd38: begin
           velocity_next = {1'b1, 1'b0, 5'd13, 3'd7};
           stress_next = {1'b1, 1'b0, 5'd16, 3'd0};
         end
-        8'd38: begin
+        8'd39: begin
           velocity_next = {1'b1, 1'b1, 5'd1, 3'd0};
           stress_next = {1'b1, 1'b0, 5'd16, 3'd1};
         end
-        8'd39: begin
+        8'd40: begin
           stress_next = {1'b1, 1'b0, 5'd16, 3'd2};
         end
-        8'd40: begin
+        8'd41: begin
           depth_next = 1'b1;
           velocity_next = {1'b1, 1'b0, 5'd14, 3'd0};
         end
-        8'd41: begin
+        8'd42: begin
           stress_next = {1'b1, 1'b0, 5'd16, 3'd3};
         end
-        8'd42: begin
+        8'd43: begin
           stress_next = {1'b1, 1'b0, 5'd16, 3'd4};
         end
-        8'd43: begin
+        8'd44: begin
           stress_next = {1'b1, 1'b0, 5'd16, 3'd5};
         end
-        8'd44: begin
+        8'd45: begin
           stress_next = {1'b1, 1'b0, 5'd16, 3'd6};
         end
-        8'd45: begin
+        8'd46: begin
           stress_next = {1'b1, 1'b0, 5'd16, 3'd7};
         end
-        8'd48: begin
+        8'd49: begin
           depth_next = 1'b1;
           velocity_next = {1'b1, 1'b0, 5'd17, 3'd0};
         end
-        8'd54: begin
+        8'd51: begin
           velocity_next = {1'b1, 1'b1, 5'd2, 3'd0};
         end
-        8'd55: begin
+        8'd53: begin
           velocity_next = {1'b1, 1'b0, 5'd0, 3'd0};
           stress_next = {1'b1, 1'b0, 5'd3, 3'd0};
         end
