@@ -30,6 +30,7 @@ module ewt_tile #(
 
   // resets
   logic rst_sync_n;
+  logic rst_copy_n;
   logic reg_rst_sync_n;
   logic rst;
   logic reg_rst;
@@ -37,15 +38,17 @@ module ewt_tile #(
   reset_sync u_reset (
     .clk       (clk),
     .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_sync_n)
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_sync_n),
+    .copy_out_n (rst_copy_n)
   );
 
   reset_sync u_reg_reset (
     .clk       (reg_clk),
     .rst_in_n  (reg_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (reg_rst_sync_n)
+    .test_mode  (test_mode),
+    .rst_out_n  (reg_rst_sync_n),
+    .copy_out_n ()
   );
 
   assign rst = !rst_sync_n;
@@ -390,8 +393,7 @@ module ewt_tile #(
     .clk              (stream_out_clk),
     .clk_free         (clk),
     .rst              (rst),
-    .rst_n            (rst_n),
-    .test_mode        (test_mode),
+    .send_reset_n     (rst_copy_n),
     .groups           (groups),
     .so_req           (so_req),
     .so_slot          (so_slot),

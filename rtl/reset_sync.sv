@@ -2,17 +2,25 @@ module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic copy_out_n
 );
 
   logic stage1_n;
   logic stage2_n;
+  logic copy_n;
   logic functional;
 
   // assertion and release both pass two flops, so the raw reset reaches only the first stage
   always_ff @(posedge clk) begin
     stage1_n <= rst_in_n;
     stage2_n <= stage1_n;
+  end
+
+  // A copy of the second stage for a load far from the reset tree. It samples the same first stage, so it
+  // enters and leaves reset on the same edges as the main output.
+  always_ff @(posedge clk) begin
+    copy_n <= stage1_n;
   end
 
   // scan tests drive the reset straight from the pin. The bypass is built from kit cells because a
@@ -28,6 +36,14 @@ module reset_sync (
     .B1(functional),
     .B2(stage2_n),
     .Y(rst_out_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_copy_bypass (
+    .A1(test_mode),
+    .A2(rst_in_n),
+    .B1(functional),
+    .B2(copy_n),
+    .Y(copy_out_n)
   );
 
 endmodule

@@ -4,8 +4,7 @@ module stream_out #(
   input  logic         clk,
   input  logic         clk_free,
   input  logic         rst,
-  input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic         send_reset_n,
   input  logic [4:0]   groups,
   input  logic         so_req,
   input  logic [3:0]   so_slot,
@@ -248,18 +247,9 @@ module stream_out #(
     end
   end
 
-  // The valid pin has a reset synchronizer of its own beside it, so that its
-  // reset gate is not a leaf of the core reset tree. It enters and leaves
-  // reset at the same edges as rst.
-  logic send_reset_n;
-
-  reset_sync u_valid_reset (
-    .clk       (clk_free),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (send_reset_n)
-  );
-
+  // The valid pin is gated by a copy of the core reset synchronizer's last
+  // stage, placed by the pin, so that the gate is not a leaf of the core reset
+  // tree. It enters and leaves reset on the same edges as rst.
   assign plane_out_tvalid = valid_q & send_reset_n;
 
   assign pass_ending = valid_q & plane_out_tlast & beat_pass_final;

@@ -30,6 +30,7 @@ module tb_stream_out;
   // clocks and freeze, as the tile builds them
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic rst_copy_n;
   logic rst_sync_n;
   logic rst;
   logic ready_port;
@@ -44,8 +45,9 @@ module tb_stream_out;
   reset_sync u_reset (
     .clk       (clk),
     .rst_in_n  (rst_n),
-    .test_mode (1'b0),
-    .rst_out_n (rst_sync_n)
+    .test_mode  (1'b0),
+    .rst_out_n  (rst_sync_n),
+    .copy_out_n (rst_copy_n)
   );
 
   assign rst = !rst_sync_n;
@@ -102,8 +104,7 @@ module tb_stream_out;
     .clk(gclk),
     .clk_free(clk),
     .rst(rst),
-    .rst_n(rst_n),
-    .test_mode(1'b0),
+    .send_reset_n(rst_copy_n),
     .groups(groups),
     .so_req(so_req),
     .so_slot(so_slot),
