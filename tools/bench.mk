@@ -8,7 +8,7 @@ BENCH_MACRO_MODELS := sim/fakeram_256x128.sv sim/fakeram_256x64.sv sim/fakeram7_
 BENCH_PERIOD_NS := $(call design_field,[str(d['clocks'][0]['period_ns'])])
 
 # The workload run is left out, since its rate floor belongs to the planned lane count and three lanes
-# reach about 90% of ideal.
+# reach about 89% of ideal.
 .PHONY: bench-lanes
 bench-lanes: $(RTL_FILES) tb/ewt_tile_tb.sv
 	@rm -rf $(BENCH_LANES_DIR)
