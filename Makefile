@@ -11,6 +11,12 @@ LOG_DIR := $(BUILD_DIR)/logs
 STAMP_DIR := $(BUILD_DIR)/stamps
 VIEWS_DIR := $(BUILD_DIR)/views
 
+# Speed grades, each a configuration name and its core period in ps. One layout serves both, and it is
+# built at the shorter period.
+GRADES := ewt_tile:714 ewt_tile_1g60:625
+CORE_PERIOD ?= 625
+grade_names := $(foreach grade,$(GRADES),$(firstword $(subst :, ,$(grade))))
+
 include tools/tools.mk
 
 # sources and constraints as the design description lists them
@@ -37,7 +43,7 @@ all: views
 # is rewritten only when the hash differs, so make sees a newer date exactly then.
 define stamp
 	@mkdir -p $(STAMP_DIR) $(LOG_DIR)
-	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+	@{ sha256sum $(1); echo "$(2) $(CORE_PERIOD) $(GRADES)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -105,7 +111,9 @@ $(RESULTS_DIR)/6_final.lef: $(RESULTS_DIR)/6_final.odb flow/views.tcl
 	$(call layout,flow/views.tcl,6_views)
 $(RESULTS_DIR)/6_final_slow.lib $(RESULTS_DIR)/6_final_fast.lib: $(RESULTS_DIR)/6_final_%.lib: $(RESULTS_DIR)/6_final.lef
 	$(MAKE) --no-print-directory VIEW_CORNER=$* view-model
-$(RESULTS_DIR)/6_final_shift.sdc: $(RESULTS_DIR)/6_final.odb flow/views.tcl
+grade_suffix = $(patsubst $(DESIGN_NAME)%,%,$(1))
+SHIFT_SDC := $(foreach grade,$(grade_names),$(RESULTS_DIR)/6_final$(call grade_suffix,$(grade))_shift.sdc)
+$(SHIFT_SDC) &: $(RESULTS_DIR)/6_final.odb flow/views.tcl
 	$(MAKE) --no-print-directory VIEW_MODE=shift view-model
 view-model:
 	$(call layout,flow/views.tcl,6_views_$(VIEW_CORNER)$(VIEW_MODE))
@@ -116,10 +124,11 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/6_final_%.lib
 	$(call handoff_text,/*, */,,$<)
 $(VIEWS_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/6_final.odb
 	$(call handoff_text,//,,,$(RESULTS_DIR)/6_final.v)
-$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc: $(RESULTS_DIR)/6_final.odb
-	$(call handoff_text,$(hash),,-e 's/^set_driving_cell -library [^ ]* /set_driving_cell /',$(RESULTS_DIR)/6_final.sdc)
-$(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc: $(RESULTS_DIR)/6_final_shift.sdc
-	$(call handoff_text,$(hash),,-e 's/^set_driving_cell -library [^ ]* /set_driving_cell /',$<)
+# each speed grade's constraints of each mode
+$(VIEWS_DIR)/%_func.sdc: $(RESULTS_DIR)/6_final.odb
+	$(call handoff_text,$(hash),,-e 's/^set_driving_cell -library [^ ]* /set_driving_cell /',$(RESULTS_DIR)/6_final$(call grade_suffix,$*).sdc)
+$(VIEWS_DIR)/%_shift.sdc: $(SHIFT_SDC)
+	$(call handoff_text,$(hash),,-e 's/^set_driving_cell -library [^ ]* /set_driving_cell /',$(RESULTS_DIR)/6_final$(call grade_suffix,$*)_shift.sdc)
 $(VIEWS_DIR)/$(DESIGN_NAME).spef: $(RESULTS_DIR)/6_final.odb
 	@mkdir -p $(VIEWS_DIR)
 	cp $(RESULTS_DIR)/6_final.spef $@
@@ -128,12 +137,25 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/6_final.gds
 	cp $< $@
 
 # the text views that integration reads are committed in views/, and sign-off compares them with these
-VIEW_TEXT := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef _slow.lib _fast.lib .v _func.sdc _shift.sdc)
+VIEW_TEXT := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef _slow.lib _fast.lib .v) \
+  $(foreach grade,$(grade_names),$(VIEWS_DIR)/$(grade)_func.sdc $(VIEWS_DIR)/$(grade)_shift.sdc)
 VIEW_FILES := $(VIEW_TEXT) $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.spef .gds)
 .PHONY: update-views
 update-views: $(VIEW_TEXT)
 	mkdir -p views
 	cp $(VIEW_TEXT) views/
+
+# design files of the faster grades, made from design.json with the grade's core period
+grade_period = $(lastword $(subst :, ,$(filter $(1):%,$(GRADES))))
+GRADE_DESIGNS := $(foreach grade,$(filter-out $(DESIGN_NAME),$(grade_names)),build/designs/$(grade).json)
+.PHONY: grade-designs update-grade-designs
+grade-designs: $(GRADE_DESIGNS)
+build/designs/%.json: design.json scripts/grade_design.py
+	@mkdir -p build/designs
+	$(PYTHON_EXE) scripts/grade_design.py design.json $(call grade_period,$*) $@
+update-grade-designs: $(GRADE_DESIGNS)
+	mkdir -p designs
+	cp $(GRADE_DESIGNS) designs/
 
 synth: $(SYNTH_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -167,7 +189,11 @@ include tools/own_checks.mk
 # SIGNOFF_ARGS=--release applies the release bars
 SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
-signoff: views
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) -k check-own check-floorplan scan-sim check-handoff
+signoff: views grade-designs
+	@status=0; \
+	for grade in $(grade_names); do \
+	  signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$grade || status=1; \
+	done; \
+	$(MAKE) -k check-own check-floorplan scan-sim check-handoff || status=1; \
+	exit $$status
 .PHONY: signoff

@@ -7,10 +7,14 @@ read_constraints 1 0
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
-read_constraints 1 0
-report_stage 6_final
+foreach {suffix period} [speed_grades] {
+  set ::env(CORE_PERIOD) $period
+  read_constraints 1 0
+  report_stage 6_final$suffix
+  report_clock_min_period -include_port_paths >> $reports/6_final$suffix.rpt
+  write_sdc -no_timestamp $results/6_final$suffix.sdc
+}
 report_clock_figures 6_final
-report_clock_min_period -include_port_paths >> $reports/6_final.rpt
 
 check_placement -verbose
 drt::check_drc -output_file $reports/6_final_drc.rpt
@@ -30,4 +34,3 @@ foreach net {VDD VSS} {
 
 save_stage 6_final
 write_verilog -remove_cells $physical_only_cells $results/6_final.v
-write_sdc -no_timestamp $results/6_final.sdc

@@ -46,6 +46,11 @@ check_macros
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_route.spef
 read_spef $results/5_route.spef
-read_constraints 1
-report_stage 5_route
+set layout_period $::env(CORE_PERIOD)
+foreach {suffix period} [speed_grades] {
+  set ::env(CORE_PERIOD) $period
+  read_constraints 1
+  report_stage 5_route$suffix
+}
+set ::env(CORE_PERIOD) $layout_period
 save_stage 5_route

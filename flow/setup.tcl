@@ -42,11 +42,31 @@ proc read_constraints {{tree_built 0} {test_free 1}} {
   # The layout works in functional mode with the test controls left free, so that the scan enable gets a
   # buffer tree and the shift paths get hold repair. Sign-off holds them in each mode.
   if {$test_free} { unset_case_analysis [get_ports {scan_en test_mode}] }
+  # Hold on the stream inputs is repaired to a margin of its own, so that the abutting router finds it at
+  # sign-off. Reports and the hand-off constraints read the SDC alone.
+  if {$test_free && $tree_built} {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::stream_hold_margin}] \
+      [get_ports {plane_in_tdata[*] plane_in_tvalid plane_in_tlast plane_out_tready}]
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $::dont_use_cells
   run_hook TOOL_SETTINGS_TCL
+}
+
+# Speed grades as pairs of report suffix and core period in ps. The layout is built at its own period,
+# and its final reports and constraints are written for each grade in turn.
+proc speed_grades {} {
+  if {![info exists ::env(GRADES)]} {
+    return [list {} $::env(CORE_PERIOD)]
+  }
+  set grades {}
+  foreach grade $::env(GRADES) {
+    lassign [split $grade :] name period
+    lappend grades [string range $name [string length $::env(DESIGN_NAME)] end] $period
+  }
+  return $grades
 }
 
 proc save_stage {name} {

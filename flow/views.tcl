@@ -71,12 +71,15 @@ if {$corner ne ""} {
   read_spef $results/6_final.spef
   write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner $results/6_final_$corner.lib
 } elseif {$mode ne ""} {
-  # the constraints of another mode, written with that mode's final timing
+  # the constraints of another mode for each speed grade, written with that mode's final timing
   set ::env(SDC_MODE) $mode
   read_spef $results/6_final.spef
-  read_constraints 1 0
-  report_stage 6_final_$mode
-  write_sdc -no_timestamp $results/6_final_$mode.sdc
+  foreach {suffix period} [speed_grades] {
+    set ::env(CORE_PERIOD) $period
+    read_constraints 1 0
+    report_stage 6_final${suffix}_$mode
+    write_sdc -no_timestamp $results/6_final${suffix}_$mode.sdc
+  }
 } else {
   write_abstract_lef -bloat_occupied_layers $results/6_final.lef
   cut_obstructions_to_die $results/6_final.lef
