@@ -53,6 +53,9 @@ set cut_pitch_m8_m9 0.114
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.55
+# cell density of a unit's region in its free area, in percent, from what routed clean before
+set density_budget 75
+set density_budget_padded 73
 set corner_units {u_ctrl.}
 set write_copy_reach 40
 set write_copy_depth 12
@@ -67,6 +70,8 @@ set corner_north 30
 set corner_mouth_gap 8
 set setup_margin 0
 set hold_margin 5
+# added hold margin of the stream inputs in ps, for at least 10 ps at sign-off
+set stream_hold_margin 10
 
 # clock tree
 set clock_wire_layer M5
@@ -77,6 +82,16 @@ set clock_max_slew 60
 set clock_sink_slew 50
 set clock_cluster_size 12
 set clock_cluster_diameter 25
+# the clock cells of the tree, weakest first
+set clock_balance_sizes {
+  {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  {ICGx2_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx5_ASAP7_75t_SL}
+  {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+  {ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
+}
+# slew at the tree's pins at SS up to which its gates and buffers are sized at the tree step, in ps,
+# below the aim to leave room for the routed wires
+set clock_slew_repair 50
 
 # routing
 set route_iterations 100
@@ -88,13 +103,6 @@ set clock_balance_aim 55
 set clock_balance_rounds 6
 set clock_delay_cell BUFx4_ASAP7_75t_SL
 set clock_delay_estimate 15
-# the clock cells of the tree, weakest first
-set clock_balance_sizes {
-  {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-  {ICGx2_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_L}
-  {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L}
-  {ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
-}
 # rounds of timing and electrical repair, each routed and extracted
 set repair_rounds 3
 # threshold recovery: SLVT share to end at or under, least slack of a batch in ps, setup slack to keep in ps
