@@ -344,6 +344,118 @@ verdict scan_chains [expr {$chains == 16 && ![llength $faults] && [dict size $vi
   "$chains chains, expected 16; [dict size $visited] of $scan_flops scan flops on a chain; [lrange $faults 0 5]"
 verdict scan_balance [expr {$chains > 0 && $longest - $shortest <= 1}] "lengths $shortest to $longest"
 
+# every logic cell drives a load
+set unloaded {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] in $physical_only_cells} {
+    continue
+  }
+  set outputs 0
+  set loaded 0
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      set loaded 1
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set loaded 1
+      }
+    }
+  }
+  if {$outputs && !$loaded} {
+    lappend unloaded [$inst getName]
+  }
+}
+verdict unloaded_cells [expr {![llength $unloaded]}] "[llength $unloaded] cells drive nothing [lrange $unloaded 0 5]"
+
+# Cell density by region: the core in bins of the strap pitch, each bin's free area without macros and
+# their halos, and a unit's region the bins where its cells hold the largest share of the cell area.
+set bin [lindex $strap_m7 1]
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set columns [expr {int(ceil(([um [$core xMax]] - $core_x0) / $bin))}]
+set rows [expr {int(ceil(([um [$core yMax]] - $core_y0) / $bin))}]
+set free [dict create]
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x0 [expr {$core_x0 + $column * $bin}]
+    set y0 [expr {$core_y0 + $row * $bin}]
+    set x1 [expr {min($x0 + $bin, [um [$core xMax]])}]
+    set y1 [expr {min($y0 + $bin, [um [$core yMax]])}]
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set notch [expr {[um [$core xMax]] - $half}]
+    if {$x1 > $notch && $y1 > $notch} {
+      set area [expr {$area - (min($x1 - $notch, $x1 - $x0)) * (min($y1 - $notch, $y1 - $y0))}]
+    }
+    foreach macro $macros {
+      set macro_box [box $macro]
+      set covered_x [expr {min($x1, [lindex $macro_box 2] + $macro_halo) - max($x0, [lindex $macro_box 0] - $macro_halo)}]
+      set covered_y [expr {min($y1, [lindex $macro_box 3] + $macro_halo) - max($y0, [lindex $macro_box 1] - $macro_halo)}]
+      if {$covered_x > 0 && $covered_y > 0} {
+        set area [expr {$area - $covered_x * $covered_y}]
+      }
+    }
+    if {$area > 0.25 * $bin * $bin} {
+      dict set free "$column $row" $area
+    }
+  }
+}
+set unit_area [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] in $physical_only_cells} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^(g_[a-z_]+\\?\[[0-9]+\\?\]|u_[a-z_]+)[./]} $name -> unit]} {
+    set unit [string map {\\ {}} $unit]
+  } else {
+    set unit top
+  }
+  set center [box $inst]
+  set column [expr {int(((([lindex $center 0] + [lindex $center 2]) / 2.0) - $core_x0) / $bin)}]
+  set row [expr {int(((([lindex $center 1] + [lindex $center 3]) / 2.0) - $core_y0) / $bin)}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[dict exists $unit_area "$column $row" $unit]} {
+    set area [expr {$area + [dict get $unit_area "$column $row" $unit]}]
+  }
+  dict set unit_area "$column $row" $unit $area
+}
+set region_cells [dict create]
+set region_free [dict create]
+set densest 0.0
+dict for {key units} $unit_area {
+  if {![dict exists $free $key]} {
+    continue
+  }
+  set total [tcl::mathop::+ {*}[dict values $units]]
+  set owner [lindex [lsort -real -decreasing -stride 2 -index 1 $units] 0]
+  dict set region_cells $owner [expr {[dict exists $region_cells $owner] ? [dict get $region_cells $owner] + $total : $total}]
+  dict set region_free $owner [expr {[dict exists $region_free $owner] ? [dict get $region_free $owner] + [dict get $free $key] : [dict get $free $key]}]
+  set densest [expr {max($densest, $total / [dict get $free $key])}]
+}
+set over {}
+foreach unit [lsort [dict keys $region_cells]] {
+  set density [expr {100.0 * [dict get $region_cells $unit] / [dict get $region_free $unit]}]
+  set budget [expr {[lsearch -glob $padded_units "$unit*"] >= 0 ? $density_budget_padded : $density_budget}]
+  puts [format "note region_density: %-14s %5.1f%% of %6.0f um2 free, budget %.0f%%" $unit $density [dict get $region_free $unit] $budget]
+  if {$density > $budget} {
+    lappend over [format "%s %.1f%%" $unit $density]
+  }
+}
+verdict region_density [expr {[dict size $region_cells] > 0 && ![llength $over]}] \
+  [format "%d regions within budget, densest bin %.1f%%; %s" [dict size $region_cells] [expr {100.0 * $densest}] $over]
+
 # routing layers: signals M1 to M7, supply mesh on M8 and M9
 proc top_layer {range} {
   lindex [split $range -] end

@@ -232,6 +232,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   segment_end $chain [expr {[llength $flops] - 1}]
 }
 
+# The scan outputs were tied low through port buffers until now. Once a port moves to its chain, the
+# buffers and the tie cell behind it drive nothing and are removed, back to the first net with a load.
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} return
+      set driver [$term getInst]
+    }
+    set next "NULL"
+    if {$driver ne ""} {
+      if {![regexp {^(BUF|INV|HB|TIE)} [[$driver getMaster] getName]]} {
+        error "scan stitch: [$driver getName] drives nothing once the scan output moves"
+      }
+      foreach term [$driver getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set next [$term getNet] }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # stitch
 set latches 0
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
@@ -261,23 +285,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$port getNet]
   $port connect $previous_net
-  if {[llength [$old_net getBTerms]] == 0} {
-    set loads 0
-    set tie ""
-    foreach term [$old_net getITerms] {
-      if {[$term isOutputSignal]} {
-        set tie [$term getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      odb::dbNet_destroy $old_net
-      if {$tie ne "" && [string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-      }
-    }
-  }
+  remove_unloaded $old_net
 }
 
 puts "scan stitch: $chains chains, [llength $register_flops] reg_clk flops, [llength [dict get $domains clk]] clk flops, $latches lockup latches"
