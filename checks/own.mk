@@ -92,16 +92,17 @@ clock-slew-aim: $(LAYOUT_DEF) $(LAYOUT_SPEF) tests/cases/clock_slew_aim.sdc
 	grep -qE '^(PASS|FAIL) clock_slew: clk fall' $(CHECKS_DIR)/clock_slew_aim.log || \
 	{ echo "clock-slew-aim: no verdict for both edges, see $(CHECKS_DIR)/clock_slew_aim.log"; exit 1; }
 
-# worst slack of the freeze and broadcast paths
+# worst slack of the freeze and broadcast paths, at each speed grade's period
 check-timing-groups: $(LAYOUT_DEF) $(LAYOUT_SPEF)
-	@failed=0; for corner in $(TIMING_CORNERS); do \
-	  ( $(call check_run,timing_groups_$$corner,$(CHECK_LAYOUT) TIMING_CORNER=$$corner \
-	    SDC_MODE=func,checks/timing_groups.tcl) ) || failed=1; \
-	done; \
-	printf '%-10s %-6s %10s %10s\n' group corner "setup ps" "hold ps"; \
-	for corner in $(TIMING_CORNERS); do \
-	  grep -E '^(freeze|broadcast) +[A-Z]+ +-?[0-9]' $(CHECKS_DIR)/timing_groups_$$corner.log; \
-	done; exit $$failed
+	@failed=0; for grade in $(GRADES); do for corner in $(TIMING_CORNERS); do \
+	  ( $(call check_run,timing_groups_$${grade%%:*}_$$corner,$(CHECK_LAYOUT) TIMING_CORNER=$$corner \
+	    SDC_MODE=func CORE_PERIOD=$${grade#*:},checks/timing_groups.tcl) ) || failed=1; \
+	done; done; \
+	printf '%-14s %-10s %-6s %10s %10s\n' grade group corner "setup ps" "hold ps"; \
+	for grade in $(GRADES); do for corner in $(TIMING_CORNERS); do \
+	  grep -E '^(freeze|broadcast) +[A-Z]+ +-?[0-9]' $(CHECKS_DIR)/timing_groups_$${grade%%:*}_$$corner.log | \
+	    sed "s/^/$$(printf '%-14s ' $${grade%%:*})/"; \
+	done; done; exit $$failed
 
 check-timing-groups-fail: $(LAYOUT_DEF) $(LAYOUT_SPEF) tests/cases/timing_groups_tight.sdc
 	@$(call check_must_fail,timing_groups_bad,$(CHECK_LAYOUT) TIMING_EXTRA_SDC=tests/cases/timing_groups_tight.sdc \
@@ -115,26 +116,33 @@ HANDOFF_REPORTS ?= build/ewt_tile/reports
 HANDOFF_MODES ?= func shift
 HANDOFF_CORNERS ?= slow fast
 HANDOFF_INPUTS = HANDOFF_NETLIST=$(HANDOFF_DIR)/ewt_tile.v HANDOFF_SPEF=$(HANDOFF_DIR)/ewt_tile.spef DESIGN_NAME=ewt_tile
-handoff_report = $(HANDOFF_REPORTS)/6_final$(if $(filter func,$(1)),,_$(1)).rpt
+handoff_report = $(HANDOFF_REPORTS)/6_final$(call grade_suffix,$(1))$(if $(filter func,$(2)),,_$(2)).rpt
 
 .PHONY: check-handoff check-handoff-fail
 check-handoff check-handoff-fail: CHECK_TOOL = $(TIMING_SESSION)
 check-handoff:
 	@failed=0; \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	  ( $(call check_run,handoff_$(mode)_$(corner),$(HANDOFF_INPUTS) HANDOFF_SDC=$(HANDOFF_DIR)/ewt_tile_$(mode).sdc \
-	    HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) FLOW_REPORT=$(call handoff_report,$(mode)),checks/handoff_timing.tcl) ) || failed=1;)) \
+	$(foreach grade,$(grade_names),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  ( $(call check_run,handoff_$(grade)_$(mode)_$(corner),$(HANDOFF_INPUTS) HANDOFF_SDC=$(HANDOFF_DIR)/$(grade)_$(mode).sdc \
+	    HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) FLOW_REPORT=$(call handoff_report,$(grade),$(mode)),checks/handoff_timing.tcl) ) || failed=1;))) \
 	exit $$failed
 
 # The project's own constraints source the sign-off helper and read the mode from the environment, so
-# as hand-off constraints they must fail; and a cut clock period must part the slack from the flow's.
+# as hand-off constraints they must fail; and in each grade's constraints a clock period cut by 64 ps
+# must part the slack from the flow's.
+HANDOFF_CUT_PS := 64
 check-handoff-fail:
 	@$(call check_must_fail,handoff_not_standalone,$(HANDOFF_INPUTS) HANDOFF_SDC=constraints/ewt_tile.sdc \
-	  HANDOFF_MODE=func HANDOFF_CORNER=slow FLOW_REPORT=$(call handoff_report,func),checks/handoff_timing.tcl,^FAIL standalone: func constraints ewt_tile.sdc reach outside the hand-off set on 3 lines)
+	  HANDOFF_MODE=func HANDOFF_CORNER=slow FLOW_REPORT=$(call handoff_report,ewt_tile,func),checks/handoff_timing.tcl,^FAIL standalone: func constraints ewt_tile.sdc reach outside the hand-off set on 3 lines)
 	@mkdir -p $(CHECKS_DIR)
-	sed 's/^create_clock -name clk -period 714.0000 /create_clock -name clk -period 700.0000 /' \
-	  $(HANDOFF_DIR)/ewt_tile_func.sdc > $(CHECKS_DIR)/handoff_short_period.sdc
-	@if cmp -s $(HANDOFF_DIR)/ewt_tile_func.sdc $(CHECKS_DIR)/handoff_short_period.sdc; then \
-	  echo "handoff_short_period: no clock period found to cut"; exit 1; fi
-	@$(call check_must_fail,handoff_short_period,$(HANDOFF_INPUTS) HANDOFF_SDC=$(CHECKS_DIR)/handoff_short_period.sdc \
-	  HANDOFF_MODE=func HANDOFF_CORNER=slow FLOW_REPORT=$(call handoff_report,func),checks/handoff_timing.tcl,^FAIL handoff_setup: func slow worst slack -[0-9.]+ ps)
+	$(foreach grade,$(GRADES),$(call handoff_cut,$(firstword $(subst :, ,$(grade))),$(lastword $(subst :, ,$(grade)))))
+
+define handoff_cut
+	sed 's/^create_clock -name clk -period $(2).0000 /create_clock -name clk -period $(shell echo $$(($(2) - $(HANDOFF_CUT_PS)))).0000 /' \
+	  $(HANDOFF_DIR)/$(1)_func.sdc > $(CHECKS_DIR)/handoff_short_period_$(1).sdc
+	@if cmp -s $(HANDOFF_DIR)/$(1)_func.sdc $(CHECKS_DIR)/handoff_short_period_$(1).sdc; then \
+	  echo "handoff_short_period_$(1): no clock period found to cut"; exit 1; fi
+	@$(call check_must_fail,handoff_short_period_$(1),$(HANDOFF_INPUTS) HANDOFF_SDC=$(CHECKS_DIR)/handoff_short_period_$(1).sdc \
+	  HANDOFF_MODE=func HANDOFF_CORNER=slow FLOW_REPORT=$(call handoff_report,$(1),func),checks/handoff_timing.tcl,^FAIL handoff_setup: func slow worst slack -[0-9.]+ ps)
+
+endef
