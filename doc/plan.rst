@@ -246,9 +246,9 @@ freeze port flop and a single gate, ``tready | !valid``, which is the load
 enable of the output registers. All they load is computed before the edge:
 the next beat is picked from the skid buffer by a one-hot select that
 advances with the beat count. ``plane_out_tvalid`` is the valid register
-gated by a reset synchronizer of its own beside the pin, fed from
-``rst_n`` like the core's, so it enters and leaves reset at the same edges
-as the core. The read stage keeps its room flags one edge ahead, from the
+gated by a copy of the core reset synchronizer's second stage, which
+samples the same first stage and stands beside the pin, so it enters and
+leaves reset at the same edges as the core. The read stage keeps its room flags one edge ahead, from the
 read count and the beat count of the edge before, which can only understate
 the room, and it carries each word's last-of-plane and last-of-pass tags
 with the read data instead of writing them at the grant.
@@ -324,10 +324,11 @@ output plane               66 cycles free for 9 stream reads
 
 At one lane the slot is twice as long for the same accesses. Write-backs,
 stream writes and stream reads take the cycles that the table leaves free,
-in that order of priority. At three lanes a slot needs 56 cycles against
+in that order of priority. At three lanes a slot needs 54 cycles against
 the ideal 48, because the schedule does not reuse x words between groups
-and in a shorter slot the old-word reads find no free port cycle before
-their drains, so three lanes run at about 86% of their ideal rate.
+and in a shorter slot the write-backs of a slot do not all land before the
+slot's words are needed again, so three lanes run at about 89% of their
+ideal rate.
 
 A read reaches the tap buffers six cycles after its table cycle (command
 register, bank input register, macro, capture register, read register at the
@@ -344,14 +345,14 @@ pipeline whose stated latency differs from their sum.
 ================================  =======  ===========================================
 unit                              cycles   composition
 ================================  =======  ===========================================
-binary32 add                      4
-binary16 product                  3        4 with the operand registers of a lane
-binary16 by binary32 product      4
-rounding to binary16              2
-derivative lane                   16       product with operand registers, three adds
-velocity update                   18       three adds, product, rounding
-normal stress update              18       product, three adds, rounding
-shear stress update               14       two adds, product, rounding
+binary32 add                      3
+binary16 product                  2        3 with the operand registers of a lane
+binary16 by binary32 product      3
+rounding to binary16              1
+derivative lane                   12       product with operand registers, three adds
+velocity update                   13       three adds, product, rounding
+normal stress update              13       product, three adds, rounding
+shear stress update               10       two adds, product, rounding
 ================================  =======  ===========================================
 
 From these depths and the read latencies the generator searches, for each
@@ -363,16 +364,16 @@ material read is the cycle in which the slot's index words are read.
 =====  ======  =============  =============  ==========
 lanes  slot    consume delay  material read  stress lag
 =====  ======  =============  =============  ==========
-1      144     8              5              1
-2      72      12             13             2
-3      56      14             11             2
+1      144     8              1              1
+2      72      12             9              2
+3      54      15             10             2
 =====  ======  =============  =============  ==========
 
 The stress lag D is the number of group slots by which stress trails
 velocity. The generator replays the drains and the write-back port over
 back-to-back slots and takes the smallest D for which the last velocity word
 of a group is written before stress reads that group of plane z + 4 in its
-depth reads. At two lanes that word is written in cycle 121 after its slot
+depth reads. At two lanes that word is written in cycle 120 after its slot
 starts, and stress reads it in cycle 116 with D = 1 and in cycle 188 with
 D = 2. The generator also checks that every word of a slot is complete before
 its slot's descriptor is reused four slots later.
