@@ -447,14 +447,22 @@ dict for {key units} $unit_area {
 set over {}
 foreach unit [lsort [dict keys $region_cells]] {
   set density [expr {100.0 * [dict get $region_cells $unit] / [dict get $region_free $unit]}]
-  set budget [expr {[lsearch -glob $padded_units "$unit*"] >= 0 ? $density_budget_padded : $density_budget}]
-  puts [format "note region_density: %-14s %5.1f%% of %6.0f um2 free, budget %.0f%%" $unit $density [dict get $region_free $unit] $budget]
-  if {$density > $budget} {
+  set budget $density_budget
+  foreach padded $padded_units {
+    if {[string first $padded "$unit."] == 0} {
+      set budget $density_budget_padded
+    }
+  }
+  set judged [expr {[dict get $region_free $unit] >= $density_least_region}]
+  puts [format "note region_density: %-14s %5.1f%% of %6.0f um2 free, budget %.0f%%%s" $unit $density \
+    [dict get $region_free $unit] $budget [expr {$judged ? "" : ", too small to judge"}]]
+  if {$judged && $density > $budget} {
     lappend over [format "%s %.1f%%" $unit $density]
   }
 }
 verdict region_density [expr {[dict size $region_cells] > 0 && ![llength $over]}] \
-  [format "%d regions within budget, densest bin %.1f%%; %s" [dict size $region_cells] [expr {100.0 * $densest}] $over]
+  [format "%d regions, %d over their budget, densest bin %.1f%%; %s" [dict size $region_cells] [llength $over] \
+    [expr {100.0 * $densest}] $over]
 
 # routing layers: signals M1 to M7, supply mesh on M8 and M9
 proc top_layer {range} {

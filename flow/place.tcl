@@ -82,8 +82,9 @@ if {[llength $corner_units]} {
     [list [expr {$half - $corner_west}] $edge $edge [expr {$half + $corner_north}]]] $corner_units
 }
 
-# the alignment network is a crossbar with more pins for its area than the rest, so its cells keep free sites
-# beside them for pin access; packed like the rest it left thousands of router markers
+# The alignment network is a crossbar with more pins for its area than the rest, so its cells keep free sites
+# beside them for pin access; packed like the rest it left thousands of router markers. The lanes keep them
+# too, since synthesized for 0.625 ns their cells packed to 76% of their region's free area.
 foreach unit $padded_units {
   set_placement_padding -instances [get_cells $unit*] -left $padding_sites -right $padding_sites
 }

@@ -56,11 +56,13 @@ set place_density 0.55
 # cell density of a unit's region in its free area, in percent, from what routed clean before
 set density_budget 75
 set density_budget_padded 73
+# regions of less free area than this, in um2, are a bin or two at a unit's edge and are not judged
+set density_least_region 400
 set corner_units {u_ctrl.}
 set write_copy_reach 40
 set write_copy_depth 12
 set mouth_clearance 6.48
-set padded_units {u_align.}
+set padded_units {u_align. g_lane}
 set padding_sites 1
 set buffer_masters {^(BUF|INV|HB|CKINV)}
 set port_buffer BUFx4f_ASAP7_75t_R
