@@ -49,7 +49,7 @@ read_spef $results/5_route.spef
 set layout_period $::env(CORE_PERIOD)
 foreach {suffix period} [speed_grades] {
   set ::env(CORE_PERIOD) $period
-  read_constraints 1
+  read_constraints 1 0
   report_stage 5_route$suffix
 }
 set ::env(CORE_PERIOD) $layout_period
