@@ -217,3 +217,90 @@ the file or run that closes it.
      - The views step cuts each obstruction over the bounding square to the
        two rectangles of the L.
      - ``views/ewt_tile.lef``, commit f7c95bd
+
+Review of the 1.60 GHz grade
+----------------------------
+
+The plan of the faster grade and the release as built were reviewed in the
+same way before the work on the grade began (G1 to G6), and the release
+itself was read again for what it left open (H1 to H3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The stream budgets stay 250 ps, so at 0.625 ns the tile keeps 375 ps
+       of a stream path, and ``plane_in_tvalid`` into the input buffer's
+       count falls to -13.7 ps at SS.
+     - serious
+     - Every stream input ends at a pin register, and the ready threshold
+       counts the beat in flight. ``plane_out_tready`` reaches the port
+       flop and one gate. ``plane_out_tvalid`` is gated by a copy of the
+       reset synchronizer's last stage beside the pin.
+     - port slack at both grades in sign-off; ``tests/streams``; bench runs
+       ``test=handshake``, ``freeze``, ``reset``; R12, R13
+   * - G2
+     - About 3,000 added flops would raise the arms' cell density toward the
+       75% to 80% at which the alignment network failed routing.
+     - serious
+     - No arithmetic stage is added, since run 17 shows the arithmetic
+       meeting 0.625 ns once synthesized for it; a deeper build (one more
+       stage in every unit) started at 64.5% and placed at -41 ps and was
+       dropped. Each unit's region is held to a density budget.
+     - floorplan check ``region_density``; R13
+   * - G3
+     - At 1.60 GHz the tile's drop rises, and with the top level's own
+       drop the sum can pass 3%.
+     - serious
+     - The drop of both grades is measured on the one grid, and the
+       integration notes give the share left to the top level at each.
+     - ``ir`` in both sign-off configurations; integration notes, Supply
+   * - G4
+     - With one layout and one design file, the hand-off timing check and
+       the power period serve only one grade.
+     - serious
+     - The flow writes its final timing and constraints at both periods;
+       each grade has its own configuration, design file, hand-off
+       constraints, ``[[rebuilt]]`` entries and hand-off comparison.
+     - ``signoff/ewt_tile_1g60.toml``; ``make check-handoff``
+   * - G5
+     - Spare cells, or cells left without a load, serve no function.
+     - serious
+     - No spare cells. The scan stitch removes the drivers it leaves
+       without a load.
+     - floorplan check ``unloaded_cells``
+   * - G6
+     - The stress lag D was hand-set, and no check covered the velocity
+       write-back ahead of stress's first read.
+     - moderate
+     - The schedule generator derives D from the stage counts by replaying
+       the write-backs, writes it into the control, and refuses a lag that
+       is one slot short.
+     - ``scripts/group_schedule.py --self-test`` and ``--stress-lag 1``
+   * - H1
+     - The scan stitch left 16 port buffers and a tie cell with open
+       outputs.
+     - moderate
+     - As G5.
+     - floorplan check ``unloaded_cells``, which fails on the release
+       layout
+   * - H2
+     - Eleven pins of the clock tree were over its 60 ps slew aim at SS, up
+       to 101.1 ps behind an alignment-network gate.
+     - moderate
+     - The tree step grows each gate or buffer whose loads see more than
+       50 ps at SS.
+     - ``make clock-slew-aim``
+   * - H3
+     - Hold on ``plane_out_tready`` at FF was +3.8 ps at sign-off, and the
+       top level was asked to find its own margin.
+     - moderate
+     - The stream inputs are hold-repaired to 10 ps more margin than the
+       rest of the tile.
+     - hold slack of the stream inputs at FF in sign-off

@@ -260,8 +260,20 @@ Clocks, resets and modes
 clock          port         period                          domain
 =============  ===========  ==============================  ================================
 core           ``clk``      0.714 ns (1.40 GHz)             everything but the register port
+                            0.625 ns (1.60 GHz) grade
 register port  ``reg_clk``  10 ns, asynchronous             register port handshake
 =============  ===========  ==============================  ================================
+
+The tile has two speed grades on one layout. The specification's grade
+runs the core at 1.40 GHz, and the faster grade at 1.60 GHz, the HBM3
+command clock at 6.4 Gb/s per pin. The layout is built and closed at
+0.625 ns and signed off at both periods, each with its own constraints
+(``CORE_PERIOD`` of 714 or 625 ps in the SDC). Both grades keep the
+function, the lane count, the port budgets in ns (250 ps on the streams,
+5.0 ns on the register port), the uncertainty, the OCV derates, the corners
+and the modes, and scan shift stays at 100 MHz. The rate in cells per
+cycle is the same at both, so the faster grade delivers 14% more cells per
+second.
 
 Setup uncertainty is 21 ps and hold uncertainty 8 ps. The modes are
 ``func`` and ``shift``, in which both clocks run at 100 MHz with
