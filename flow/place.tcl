@@ -83,8 +83,9 @@ if {[llength $corner_units]} {
 }
 
 # The alignment network is a crossbar with more pins for its area than the rest, so its cells keep free sites
-# beside them for pin access; packed like the rest it left thousands of router markers. The lanes keep them
-# too, since synthesized for 0.625 ns their cells packed to 76% of their region's free area.
+# beside them for pin access; packed like the rest it left thousands of router markers. The lanes and the
+# update unit keep them too: synthesized for 0.625 ns, the lanes packed to 76% of their region's free area,
+# and with the lanes padded the update unit to 75.2%, over their 73% and 75% budgets.
 foreach unit $padded_units {
   set_placement_padding -instances [get_cells $unit*] -left $padding_sites -right $padding_sites
 }

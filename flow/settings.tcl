@@ -62,7 +62,7 @@ set corner_units {u_ctrl.}
 set write_copy_reach 40
 set write_copy_depth 12
 set mouth_clearance 6.48
-set padded_units {u_align. g_lane}
+set padded_units {u_align. g_lane u_update.}
 set padding_sites 1
 set buffer_masters {^(BUF|INV|HB|CKINV)}
 set port_buffer BUFx4f_ASAP7_75t_R
@@ -84,16 +84,14 @@ set clock_max_slew 60
 set clock_sink_slew 50
 set clock_cluster_size 12
 set clock_cluster_diameter 25
+set clock_buffer_distance 80
 # the clock cells of the tree, weakest first
 set clock_balance_sizes {
   {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-  {ICGx2_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx5_ASAP7_75t_SL}
+  {ICGx2_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_L}
   {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L}
   {ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
 }
-# slew at the tree's pins at SS up to which its gates and buffers are sized at the tree step, in ps,
-# below the aim to leave room for the routed wires
-set clock_slew_repair 50
 
 # routing
 set route_iterations 100
