@@ -1,5 +1,5 @@
 # equivalence of the last netlist of the layout with the RTL
-EQUIVALENCE_NETLIST ?= $(RESULTS_DIR)/5_route.v
+EQUIVALENCE_NETLIST ?= $(RESULTS_DIR)/$(FINAL_FROM).v
 EQUIVALENCE_THREADS ?= $(THREADS)
 EQUIVALENCE_WALL_S ?= 3600
 
