@@ -448,7 +448,7 @@ set over {}
 foreach unit [lsort [dict keys $region_cells]] {
   set density [expr {100.0 * [dict get $region_cells $unit] / [dict get $region_free $unit]}]
   set budget $density_budget
-  foreach padded $padded_units {
+  foreach padded [dict keys $unit_padding] {
     if {[string first $padded "$unit."] == 0} {
       set budget $density_budget_padded
     }

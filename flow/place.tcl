@@ -86,8 +86,8 @@ if {[llength $corner_units]} {
 # beside them for pin access; packed like the rest it left thousands of router markers. The lanes and the
 # update unit keep them too: synthesized for 0.625 ns, the lanes packed to 76% of their region's free area,
 # and with the lanes padded the update unit to 75.2%, over their 73% and 75% budgets.
-foreach unit $padded_units {
-  set_placement_padding -instances [get_cells $unit*] -left $padding_sites -right $padding_sites
+foreach {unit sites} $unit_padding {
+  set_placement_padding -instances [get_cells $unit*] -left [lindex $sites 0] -right [lindex $sites 1]
 }
 
 # first pass places by wire length, so that scan can be stitched by location

@@ -62,8 +62,8 @@ set corner_units {u_ctrl.}
 set write_copy_reach 40
 set write_copy_depth 12
 set mouth_clearance 6.48
-set padded_units {u_align. g_lane u_update.}
-set padding_sites 1
+# free sites beside each cell of a unit, left and right
+set unit_padding {u_align. {1 1} g_lane {1 1} u_update. {0 1}}
 set buffer_masters {^(BUF|INV|HB|CKINV)}
 set port_buffer BUFx4f_ASAP7_75t_R
 set corner_west 40
