@@ -146,3 +146,11 @@ define handoff_cut
 	  HANDOFF_MODE=func HANDOFF_CORNER=slow FLOW_REPORT=$(call handoff_report,$(1),func),checks/handoff_timing.tcl,^FAIL handoff_setup: func slow worst slack -[0-9.]+ ps)
 
 endef
+
+# endpoints by path class at the slow corner, for the run records
+PATH_CLASSES_SLACK_MAX ?= 0
+.PHONY: path-classes
+path-classes: $(LAYOUT_DEF) $(LAYOUT_SPEF)
+	@$(call check_run,path_classes,$(CHECK_LAYOUT) TIMING_CORNER=SS SDC_MODE=func CORE_PERIOD=$(CORE_PERIOD) \
+	  PATH_CLASSES_SLACK_MAX=$(PATH_CLASSES_SLACK_MAX) PATH_CLASSES_OUT=$(CHECKS_DIR)/path_classes.tsv,scripts/path_classes.tcl)
+	@$(PYTHON_EXE) scripts/path_classes.py $(CHECKS_DIR)/path_classes.tsv
