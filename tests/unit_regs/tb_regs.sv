@@ -65,14 +65,16 @@ module tb_regs;
     .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (1'b0),
-    .rst_out_n (core_rst_n)
+    .rst_out_n (core_rst_n),
+    .copy_out_n ()
   );
 
   reset_sync register_reset (
     .clk       (reg_clk),
     .rst_in_n  (reg_rst_n),
     .test_mode (1'b0),
-    .rst_out_n (register_rst_n)
+    .rst_out_n (register_rst_n),
+    .copy_out_n ()
   );
 
   assign rst = !core_rst_n;
