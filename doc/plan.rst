@@ -246,9 +246,13 @@ freeze port flop and a single gate, ``tready | !valid``, which is the load
 enable of the output registers. All they load is computed before the edge:
 the next beat is picked from the skid buffer by a one-hot select that
 advances with the beat count. ``plane_out_tvalid`` is the valid register
-gated by a copy of the core reset synchronizer's second stage, which
-samples the same first stage and stands beside the pin, so it enters and
-leaves reset at the same edges as the core. The read stage keeps its room flags one edge ahead, from the
+gated by a second two-flop synchronizer of ``rst_n`` beside the pin. A
+synchronizer's first stage may feed only its second, so the copy cannot
+share the core's first stage, and the two chains can resolve a change of
+``rst_n`` one edge apart. Either way round, the valid register is low or
+the traffic is being dropped on that edge: at release the output buffer is
+empty, and at assertion the beats of the edges around the fall belong to
+the traffic that the reset drops. The read stage keeps its room flags one edge ahead, from the
 read count and the beat count of the edge before, which can only understate
 the room, and it carries each word's last-of-plane and last-of-pass tags
 with the read data instead of writing them at the grant.

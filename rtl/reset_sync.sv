@@ -8,6 +8,7 @@ module reset_sync (
 
   logic stage1_n;
   logic stage2_n;
+  logic copy_stage1_n;
   logic copy_n;
   logic functional;
 
@@ -17,10 +18,12 @@ module reset_sync (
     stage2_n <= stage1_n;
   end
 
-  // A copy of the second stage for a load far from the reset tree. It samples the same first stage, so it
-  // enters and leaves reset on the same edges as the main output.
+  // A second two-flop chain for a load far from the reset tree. A first stage feeds only its own second
+  // stage, so the copy takes the raw reset through a first stage of its own. The two chains can resolve a
+  // reset edge one clock apart, which its load tolerates.
   always_ff @(posedge clk) begin
-    copy_n <= stage1_n;
+    copy_stage1_n <= rst_in_n;
+    copy_n <= copy_stage1_n;
   end
 
   // scan tests drive the reset straight from the pin. The bypass is built from kit cells because a
