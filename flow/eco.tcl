@@ -42,8 +42,16 @@ proc route_changes {before name} {
   global_route -end_incremental
   filler_placement $::filler_cells
   global_connect
-  detailed_route -output_drc $::reports/${name}_drc.rpt -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
-    -top_routing_layer [lindex [split $::signal_layers -] 1] -verbose 0
+  # as in the routing stage, a further call goes on from the standing wires where the first left markers
+  set report $::reports/${name}_drc.rpt
+  for {set call 0} {$call < $::route_calls} {incr call} {
+    detailed_route -output_drc $report -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+      -top_routing_layer [lindex [split $::signal_layers -] 1] -verbose 0
+    set file [open $report]
+    set markers [regexp -all {violation type} [read $file]]
+    close $file
+    if {$markers == 0} break
+  }
 }
 
 # the rerouted nets can break a slew or capacitance limit as well as slack
