@@ -42,15 +42,25 @@ proc route_changes {before name} {
   global_route -end_incremental
   filler_placement $::filler_cells
   global_connect
-  # as in the routing stage, a further call goes on from the standing wires where the first left markers
+  # A further call goes on from the standing wires where the first left markers. The nets at the markers
+  # lose their wires first: calls that kept them repeated the same three shorts.
   set report $::reports/${name}_drc.rpt
   for {set call 0} {$call < $::route_calls} {incr call} {
     detailed_route -output_drc $report -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
       -top_routing_layer [lindex [split $::signal_layers -] 1] -verbose 0
     set file [open $report]
-    set markers [regexp -all {violation type} [read $file]]
+    set text [read $file]
     close $file
-    if {$markers == 0} break
+    if {[regexp -all {violation type} $text] == 0 || $call + 1 == $::route_calls} break
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      lappend names [string map {\\ ""} $name]
+    }
+    foreach name [lsort -unique $names] {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: wires of [llength [lsort -unique $names]] nets at the markers removed"
   }
 }
 
