@@ -101,6 +101,35 @@ if {!$balanced} {
 }
 report_stage 5_eco_clock
 
+# The routing stage's repair can rebuffer an input port's net and leave the port on logic, as it did on
+# rst_n in run 25. Each such input gets a port buffer again, and its net is kept from later repair.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set bare_ports {}
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || [$term getName] in $clock_ports} continue
+  set net [$term getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp $buffer_masters [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  lappend bare_ports [$net getName]
+}
+if {[llength $bare_ports]} {
+  set before [net_pins]
+  remove_fillers
+  global_route -start_incremental
+  foreach name $bare_ports {
+    insert_buffer -net $name -buffer_cell $port_buffer
+    set_dont_touch [get_nets $name]
+  }
+  detailed_placement
+  route_changes $before 5_eco_ports
+  extract
+  puts "eco: port buffers put back on [join $bare_ports {, }]"
+}
+
 # Each round of repair is routed and extracted before the next is judged, since the new wires can miss
 # again where the repair took them for shorter.
 for {set round 1} {[misses] > 0 && $round <= $repair_rounds} {incr round} {
