@@ -1,12 +1,13 @@
 """Port timing of the hand-off Liberty views, against the port budgets.
 
-usage: port_arcs.py SLOW.lib FAST.lib MEAN_CLK_SS MEAN_CLK_FF MEAN_REG_SS MEAN_REG_FF
+usage: port_arcs.py SLOW.lib FAST.lib MEAN_CLK_SS MEAN_CLK_FF MEAN_REG_SS MEAN_REG_FF [CLK_PERIOD ...]
 
 Each arc is read at a clock transition of 20 ps, an input transition of 10 ps
 and an output load of 5 fF (the functional constraints' stream load), by
 linear interpolation in the model's tables. The arcs count from the tile's
 clock pin; the budgets count from the mean clock arrival at the port
-registers (MEAN_*, in ps), so each margin is:
+registers (MEAN_*, in ps), and the late margins are given at each core
+period (CLK_PERIOD in ps, 714 if none is given), so each margin is:
 
     input setup   period - budget - mean - setup
     input hold    mean - hold                      (minimum input delay 0)
@@ -81,10 +82,11 @@ def read(path):
 
 
 def main():
-    if len(sys.argv) != 7:
+    if len(sys.argv) < 7:
         sys.exit(__doc__)
     means = {("slow", "clk"): float(sys.argv[3]), ("fast", "clk"): float(sys.argv[4]),
              ("slow", "reg_clk"): float(sys.argv[5]), ("fast", "reg_clk"): float(sys.argv[6])}
+    core_periods = [float(value) for value in sys.argv[7:]] or [CLOCKS["clk"][0]]
     for corner, label, path in (("slow", "SS", sys.argv[1]), ("fast", "FF", sys.argv[2])):
         ports = read(path)
         rows = []
@@ -92,19 +94,21 @@ def main():
             if clock not in CLOCKS:
                 continue
             period, budget = CLOCKS[clock]
+            periods = core_periods if clock == "clk" else [period] * len(core_periods)
             mean = means[(corner, clock)]
             if "late" in arcs:
                 late, early = max(arcs["late"]), min(arcs["early"])
                 rows.append((bus, clock, "clock to output", f"{early:.1f} to {late:.1f}",
-                             f"{period - budget + mean - late:.1f}", f"{early - mean:.1f}"))
+                             *[f"{each - budget + mean - late:.1f}" for each in periods], f"{early - mean:.1f}"))
             if "setup_rising" in arcs:
                 setup = max(arcs["setup_rising"])
                 hold = max(arcs["hold_rising"]) if "hold_rising" in arcs else None
                 rows.append((bus, clock, "setup / hold",
                              f"{setup:.1f} / {hold:.1f}" if hold is not None else f"{setup:.1f} / none",
-                             f"{period - budget - mean - setup:.1f}",
+                             *[f"{each - budget - mean - setup:.1f}" for each in periods],
                              f"{mean - hold:.1f}" if hold is not None else "none"))
-        head = ("port", "clock", "arc", f"{label} (ps)", "late margin", "early margin")
+        late_heads = ["late margin"] if len(core_periods) == 1 else [f"late at {each:.0f}" for each in core_periods]
+        head = ("port", "clock", "arc", f"{label} (ps)", *late_heads, "early margin")
         widths = [max(len(str(r[i])) for r in rows + [head]) for i in range(len(head))]
         rule = "  ".join("=" * w for w in widths)
         print(rule)
