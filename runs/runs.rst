@@ -30,7 +30,23 @@ run  LANES    side (um)  reached    WNS     TNS    hold WNS  DRC    overfl  area
 14   2        293.76     final      +11.0   0      +6.3      0      0       13,947  R09
 15   2        293.76     final      +6.6    0      +6.2      0      0       13,947  R10
 16   2        293.76     final      +6.6    0      +6.2      0      0       13,947  R11
+17   2        293.76     ECO        +2.0    0      +6.7      0      .       .       R13
+18   2        293.76     placement  -41.2   .      .         .      .       .       R13
+19   2        293.76     routing    +7.7    0      +5.7      0      .       .       R13
+20   2        293.76     final      +0.6    0      +8.5      0      .       13,818  R13
+21   2        293.76     final      +0.3    0      +7.3      0      .       13,818  R13
+22   2        293.76     routing    .       .      .         38     .       13,818  R13
+23   2        293.76     final      +0.5    0      +7.5      0      .       13,818  R13
+24   2        293.76     routing    -28.2   -189   +3.7      0      .       13,818  R13
+25   2        293.76     final      +0.1    0      +6.8      0      .       13,886  R13, R14
 ===  =======  =========  =========  ======  =====  ========  =====  ======  ======  ==========
+
+From run 17 on, the layout is built with the core clock at 0.625 ns and
+the slack is that at 0.625 ns; the final stage reports the same layout at
+0.714 ns too (R13). Run 18 is the deeper arithmetic, dropped at
+placement, and run 22 stopped when extraction refused the shorts of the
+router's 38 markers. Runs 23 and 24 ran side by side at eight threads
+each. Overflow was not recorded from run 17 on.
 
 Run 8 stopped in legalization. Runs 7 to 9 and 12 ran at six threads.
 Run 12 is the clean build of commit 53867d0, run 13 that of commit
