@@ -241,8 +241,8 @@ itself was read again for what it left open (H1 to H3).
      - serious
      - Every stream input ends at a pin register, and the ready threshold
        counts the beat in flight. ``plane_out_tready`` reaches the port
-       flop and one gate. ``plane_out_tvalid`` is gated by a copy of the
-       reset synchronizer's last stage beside the pin.
+       flop and one gate. ``plane_out_tvalid`` is gated by a reset
+       synchronizer of its own beside the pin.
      - port slack at both grades in sign-off; ``tests/streams``; bench runs
        ``test=handshake``, ``freeze``, ``reset``; R12, R13
    * - G2
@@ -289,18 +289,19 @@ itself was read again for what it left open (H1 to H3).
      - moderate
      - As G5.
      - floorplan check ``unloaded_cells``, which fails on the release
-       layout
+       layout and passes on run 25
    * - H2
      - Eleven pins of the clock tree were over its 60 ps slew aim at SS, up
        to 101.1 ps behind an alignment-network gate.
      - moderate
-     - The tree step grows each gate or buffer whose loads see more than
-       50 ps at SS.
-     - ``make clock-slew-aim``
+     - The tree builder puts a buffer on every 80 um of tree wire. Growing
+       the gates after the tree met the aim too but widened the arrival
+       spread to 67 ps (run 21).
+     - ``make clock-slew-aim``; R13
    * - H3
      - Hold on ``plane_out_tready`` at FF was +3.8 ps at sign-off, and the
        top level was asked to find its own margin.
      - moderate
      - The stream inputs are hold-repaired to 10 ps more margin than the
        rest of the tile.
-     - hold slack of the stream inputs at FF in sign-off
+     - hold slack of the stream inputs at FF in sign-off; R14
