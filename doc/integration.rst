@@ -9,9 +9,12 @@ the Interface of the elastic-wave stencil tile, and the outline, clocks,
 budgets and the physical plan in the Elastic-wave stencil tile
 specification (section Floorplan, power grid and clock tree).
 
-Every figure below is that of run 15, the layout of release 1.0, which the
-release build repeats; sign-off figures are from its whole sign-off run
-R10 and the release record. The SRAM macros have typical views only, so
+The tile has two speed grades on one layout: the specification's 1.40 GHz
+(0.714 ns) and 1.60 GHz (0.625 ns). The layout is the same at both, so the
+outline, pins, clock tree, hold figures and timing models are the same; the
+late margins, power and drop differ. Every figure below is that of run 25,
+the layout signed off at both grades, from its sign-off runs (R14) and the
+own checks on the same build. The SRAM macros have typical views only, so
 every figure that depends on their timing or power is an estimate.
 
 Outline and abutment
@@ -142,93 +145,98 @@ below the notch.
 Clocks
 ------
 
-``clk`` runs at 1.40 GHz and ``reg_clk`` at 100 MHz, asynchronous to it.
-The tile's own trees give these insertion delays from the clock pin to the
-register and SRAM clock pins, with extracted parasitics and without the
-derates (project's clock skew check, run 15):
+``clk`` runs at 1.40 GHz or, in the faster grade, 1.60 GHz, and ``reg_clk``
+at 100 MHz, asynchronous to it. The tile's own trees give these insertion
+delays from the clock pin to the register and SRAM clock pins, with
+extracted parasitics and without the derates (project's clock skew check,
+run 25), the same at both grades:
 
 ===========  ======  ==============  ==============  ======================
 clock        corner  earliest (ps)   latest (ps)     sinks
 ===========  ======  ==============  ==============  ======================
-``clk``      SS      262.7           310.9           23,703 flops, 18 SRAMs
-``clk``      FF      173.5           209.8           23,703 flops, 18 SRAMs
-``reg_clk``  SS      80.5            86.1            87 flops, 1 latch
-``reg_clk``  FF      48.9            52.0            87 flops, 1 latch
+``clk``      SS      297.3           344.8           23,876 flops, 18 SRAMs
+``clk``      FF      192.1           228.7           23,876 flops, 18 SRAMs
+``reg_clk``  SS      69.0            71.6            87 flops, 1 latch
+``reg_clk``  FF      41.2            42.6            87 flops, 1 latch
 ===========  ======  ==============  ==============  ======================
 
-The port budgets count from the mean clock arrival at the port registers,
-which sign-off gives as 273.7 ps at SS and 180.7 ps at FF for ``clk``, and
-85.1 ps at SS and 51.4 ps at FF for ``reg_clk`` (R10). The top level
-balances its clock to the router and to the tile so that the router's
-clock arrives with the tile's mean port arrival, since each stream budget
-is 250 ps on either side of it. The Liberty views give the tile's clock
-tree path as an arc of the clock pin: at SS, ``clk`` 242 to 266 ps to the
-earliest sink and 301 to 325 ps to the latest over the table's input
-slews.
+The core clock's insertion is about 35 ps longer than release 1.0's,
+because the tree puts a buffer on every 80 um of its wire to meet its slew
+aim. The port budgets count from the mean clock arrival at the port
+registers, which sign-off gives as 309.2 ps at SS and 202.3 ps at FF for ``clk``
+(R14). The top level balances its clock to the router and to the tile so
+that the router's clock arrives with the tile's mean port arrival, since
+each stream budget is 250 ps on either side of it at both grades. The
+Liberty views give the tile's clock tree path as an arc of the clock pin:
+at SS, ``clk`` 273 to 296 ps to the earliest sink and 335 to 358 ps to the
+latest over the table's input slews, for a rising edge.
 
 Port timing
 -----------
 
 The arcs below are read from the hand-off Liberty views at a clock slew of
 20 ps, an input slew of 10 ps and an output load of 5 fF, and count from
-the tile's clock pin (``scripts/port_arcs.py``, which prints these tables).
-Each margin sets the arc against the budget as counted from the mean port
-arrival above, before the clock uncertainty (21 ps setup, 8 ps hold) and
-without the top level's own derates: for an input, setup margin = period -
-budget - mean arrival - setup and hold margin = mean arrival - hold, since
-the minimum input delay is 0; for an output, late margin = period - budget
-+ mean arrival - latest clock to output, and early margin = earliest clock
-to output - mean arrival. The stream budget is 250 ps in a period of
-714 ps, and the register port's 5.0 ns in 10 ns. The scan ports are timed
-here in functional mode with the stream budget.
+the tile's clock pin (``scripts/port_arcs.py``, which prints these tables
+with the means above and both core periods). Each margin sets the arc
+against the budget as counted from the mean port arrival above, before the
+clock uncertainty (21 ps setup, 8 ps hold) and without the top level's own
+derates: for an input, setup margin = period - budget - mean arrival -
+setup and hold margin = mean arrival - hold, since the minimum input delay
+is 0; for an output, late margin = period - budget + mean arrival - latest
+clock to output, and early margin = earliest clock to output - mean
+arrival. The stream budget is 250 ps at both grades, in a period of 714 or
+625 ps, and the register port's 5.0 ns in 10 ns. The late margins are
+given at each core period; the arcs and early margins are the same at
+both. The scan ports are timed here in functional mode with the stream
+budget. The register port's means are 72.3 ps at SS and 42.7 ps at FF.
 
-================  =======  ===============  ==============  ===========  ============
-port              clock    arc              SS (ps)         late margin  early margin
-================  =======  ===============  ==============  ===========  ============
-plane_in_tdata    clk      setup / hold     41.5 / 190.6    148.8        83.1
-plane_in_tlast    clk      setup / hold     15.5 / 127.1    174.8        146.6
-plane_in_tready   clk      clock to output  450.0 to 551.4  186.3        176.3
-plane_in_tvalid   clk      setup / hold     61.4 / 203.4    128.9        70.3
-plane_out_tdata   clk      clock to output  422.9 to 577.2  160.5        149.2
-plane_out_tlast   clk      clock to output  505.3 to 543.5  194.2        231.6
-plane_out_tready  clk      setup / hold     28.9 / 221.9    161.4        51.8
-plane_out_tvalid  clk      clock to output  535.5 to 580.3  157.4        261.8
-reg_ack           reg_clk  clock to output  256.0 to 277.5  4807.6       170.9
-reg_addr          reg_clk  setup / hold     47.7 / 28.2     4867.2       56.9
-reg_rdata         reg_clk  clock to output  241.8 to 312.3  4772.8       156.7
-reg_req           reg_clk  setup / hold     184.1 / -51.6   4730.8       136.7
-reg_rst_n         reg_clk  setup / hold     4.5 / none      4910.4       none
-reg_wdata         reg_clk  setup / hold     62.4 / 26.4     4852.5       58.6
-reg_we            reg_clk  setup / hold     27.2 / 21.4     4887.7       63.7
-rst_n             clk      setup / hold     -199.5 / none   389.8        none
-scan_in           clk      setup / hold     -45.2 / 181.4   235.5        92.3
-scan_in           reg_clk  setup / hold     41.0 / 7.3      4873.9       77.8
-scan_out          clk      clock to output  380.7 to 458.0  279.7        107.0
-================  =======  ===============  ==============  ===========  ============
+================  =======  ===============  ==============  ===========  ===========  ============
+port              clock    arc              SS (ps)         late at 714  late at 625  early margin
+================  =======  ===============  ==============  ===========  ===========  ============
+plane_in_tdata    clk      setup / hold     -37.2 / 192.2   192.0        103.0        117.0
+plane_in_tlast    clk      setup / hold     -77.0 / 178.3   231.8        142.8        130.9
+plane_in_tready   clk      clock to output  473.0 to 514.9  258.3        169.3        163.8
+plane_in_tvalid   clk      setup / hold     -58.8 / 164.6   213.6        124.6        144.6
+plane_out_tdata   clk      clock to output  419.9 to 570.6  202.6        113.6        110.7
+plane_out_tlast   clk      clock to output  501.7 to 533.2  240.0        151.0        192.5
+plane_out_tready  clk      setup / hold     17.2 / 172.7    137.6        48.6         136.5
+plane_out_tvalid  clk      clock to output  551.2 to 602.9  170.3        81.3         242.0
+reg_ack           reg_clk  clock to output  256.9 to 275.9  4796.4       4796.4       184.6
+reg_addr          reg_clk  setup / hold     109.2 / 16.1    4818.6       4818.6       56.2
+reg_rdata         reg_clk  clock to output  237.0 to 298.5  4773.8       4773.8       164.7
+reg_req           reg_clk  setup / hold     201.4 / -68.7   4726.3       4726.3       141.0
+reg_rst_n         reg_clk  setup / hold     48.5 / none     4879.2       4879.2       none
+reg_wdata         reg_clk  setup / hold     87.0 / 13.7     4840.7       4840.7       58.6
+reg_we            reg_clk  setup / hold     40.7 / 6.7      4887.0       4887.0       65.6
+rst_n             clk      setup / hold     -160.4 / none   315.2        226.2        none
+scan_in           clk      setup / hold     -78.5 / 199.8   233.3        144.3        109.4
+scan_in           reg_clk  setup / hold     52.2 / -5.2     4875.5       4875.5       77.5
+scan_out          clk      clock to output  401.6 to 478.0  295.2        206.2        92.4
+================  =======  ===============  ==============  ===========  ===========  ============
 
-================  =======  ===============  ==============  ===========  ============
-port              clock    arc              FF (ps)         late margin  early margin
-================  =======  ===============  ==============  ===========  ============
-plane_in_tdata    clk      setup / hold     -22.6 / 142.2   305.9        38.5
-plane_in_tlast    clk      setup / hold     -46.0 / 115.6   329.3        65.1
-plane_in_tready   clk      clock to output  269.2 to 347.0  297.7        88.5
-plane_in_tvalid   clk      setup / hold     4.2 / 143.7     279.1        37.0
-plane_out_tdata   clk      clock to output  250.7 to 339.3  305.4        70.0
-plane_out_tlast   clk      clock to output  301.2 to 311.6  333.1        120.5
-plane_out_tready  clk      setup / hold     -17.3 / 151.4   300.6        29.3
-plane_out_tvalid  clk      clock to output  316.7 to 365.2  279.5        136.0
-reg_ack           reg_clk  clock to output  134.6 to 141.6  4909.8       83.2
-reg_addr          reg_clk  setup / hold     12.8 / 23.6     4935.8       27.8
-reg_rdata         reg_clk  clock to output  125.8 to 156.8  4894.6       74.4
-reg_req           reg_clk  setup / hold     73.5 / -13.5    4875.1       64.9
-reg_rst_n         reg_clk  setup / hold     -6.4 / none     4955.0       none
-reg_wdata         reg_clk  setup / hold     20.3 / 26.3     4928.3       25.1
-reg_we            reg_clk  setup / hold     4.3 / 23.4      4944.2       28.0
-rst_n             clk      setup / hold     -139.3 / none   422.6        none
-scan_in           clk      setup / hold     -70.7 / 143.3   354.0        37.4
-scan_in           reg_clk  setup / hold     10.0 / 19.3     4938.6       32.1
-scan_out          clk      clock to output  234.9 to 265.0  379.7        54.2
-================  =======  ===============  ==============  ===========  ============
+================  =======  ===============  ==============  ===========  ===========  ============
+port              clock    arc              FF (ps)         late at 714  late at 625  early margin
+================  =======  ===============  ==============  ===========  ===========  ============
+plane_in_tdata    clk      setup / hold     -73.0 / 146.9   334.7        245.7        55.4
+plane_in_tlast    clk      setup / hold     -89.7 / 140.9   351.4        262.4        61.4
+plane_in_tready   clk      clock to output  279.2 to 317.9  348.4        259.4        76.9
+plane_in_tvalid   clk      setup / hold     -78.8 / 133.0   340.5        251.5        69.3
+plane_out_tdata   clk      clock to output  242.8 to 342.4  323.9        234.9        40.5
+plane_out_tlast   clk      clock to output  308.5 to 321.6  344.7        255.7        106.2
+plane_out_tready  clk      setup / hold     -19.0 / 126.9   280.7        191.7        75.4
+plane_out_tvalid  clk      clock to output  339.8 to 360.6  305.7        216.7        137.5
+reg_ack           reg_clk  clock to output  131.3 to 139.0  4903.7       4903.7       88.6
+reg_addr          reg_clk  setup / hold     37.2 / 15.1     4920.1       4920.1       27.6
+reg_rdata         reg_clk  clock to output  120.0 to 146.5  4896.2       4896.2       77.3
+reg_req           reg_clk  setup / hold     84.3 / -24.1    4873.0       4873.0       66.8
+reg_rst_n         reg_clk  setup / hold     14.3 / none     4942.9       4942.9       none
+reg_wdata         reg_clk  setup / hold     28.8 / 17.2     4928.5       4928.5       25.5
+reg_we            reg_clk  setup / hold     13.2 / 13.4     4944.1       4944.1       29.3
+rst_n             clk      setup / hold     -119.3 / none   381.0        292.0        none
+scan_in           clk      setup / hold     -88.2 / 154.2   349.9        260.9        48.1
+scan_in           reg_clk  setup / hold     17.7 / 10.8     4939.6       4939.6       31.9
+scan_out          clk      clock to output  248.0 to 289.1  377.2        288.2        45.7
+================  =======  ===============  ==============  ===========  ===========  ============
 
 What the models leave out:
 
@@ -238,57 +246,55 @@ What the models leave out:
 - The arcs hold no clock uncertainty. Sign-off and the hand-off constraints
   add 21 ps for setup and 8 ps for hold, and 5% early and late derates on
   cells and nets, the clock network included, so its margins are smaller
-  than those above: the worst input hold at FF, ``plane_out_tready``, has
-  29.3 ps above and +3.8 ps at sign-off (see below).
-- The views model functional mode only. Shift mode is given by its
-  constraints, ``views/ewt_tile_shift.sdc``, with the netlist and SPEF.
+  than those above (see Hold on the stream inputs).
+- The views model functional mode at the 1.40 GHz grade's constraints; the
+  arcs do not depend on the period. Shift mode is given by its
+  constraints, ``views/ewt_tile_shift.sdc`` and
+  ``views/ewt_tile_1g60_shift.sdc``, with the netlist and SPEF.
 - The models were written from constraints without the driving cells, so
   that the top level's own drivers set the input slews.
 
-Hold on ``plane_out_tready``
-----------------------------
+Hold on the stream inputs
+-------------------------
 
-The thinnest hold margin of the tile is the input path from
-``plane_out_tready`` at FF: +3.8 ps at sign-off (R10 and R11) and
-+7.0 ps in the flow's final timing with the hand-off constraints. The input
-enters through its port buffer and an AND5 into ``u_stream_out.pass_done``,
-57.6 ps in all, whose clock arrives 204.3 ps after the clock pin; the
-budget's minimum input delay of 0 counts from the port registers' mean
-arrival, taken early, 166.5 ps after the clock pin. Together with the 8 ps
-hold uncertainty that leaves the few ps above.
-
-The router side must therefore hold ``plane_out_tready`` until at least
-the tile's mean port arrival, at every corner: its launching clock must not
-arrive earlier than the tile's mean port arrival, less the router's own
-clock-to-output and wire delay. The top level should time this path flat,
-with both blocks' parasitics, and keep its own margin of at least 5 ps
-there, since flat timing can read a block's hold a few ps worse than the
-block alone.
+Every stream input is taken by a register beside its pin, and the layout
+keeps 10 ps more hold margin on those inputs than the rest of the tile. In
+the flow's final timing at FF, with the constraints alone, the worst hold
+slack of each stream input is ``plane_in_tdata`` +33.4 ps,
+``plane_in_tlast`` +37.8 ps, ``plane_in_tvalid`` +46.5 ps and
+``plane_out_tready`` +55.6 ps (``scripts/stream_hold.tcl``, run 25),
+against +3.8 ps on ``plane_out_tready`` in release 1.0. The worst hold at
+sign-off, +7.0 ps at FF, is on the register port's ``reg_wdata``. The
+router side must still hold each stream input until the tile's mean port
+arrival at every corner, and the top level should time these paths flat
+with both blocks' parasitics, since flat timing can read a block's hold a
+few ps worse than the block alone.
 
 Power
 -----
 
-On the bench's workload at TT (sign-off power check, R10, with the
-simulated activity, the SRAMs at their stated power), the tile draws
-159.15 mW:
+On the bench's workload at TT (sign-off power check, R14, with the
+simulated activity, the SRAMs at their stated power), the tile draws:
 
-======================  ==========
-group                   power (mW)
-======================  ==========
-SRAM macros             109.80
-sequential              22.46
-clock tree              16.46
-combinational           10.42
-total                   159.15
-======================  ==========
+======================  ===============  ===============
+group                   1.40 GHz (mW)    1.60 GHz (mW)
+======================  ===============  ===============
+SRAM macros             109.81           119.19
+sequential              23.06            26.07
+clock tree and gates    18.56            21.19
+combinational           11.21            12.01
+total                   162.65           178.46
+======================  ===============  ===============
 
-By kind the sign-off gives 97.29 mW internal, 17.29 mW switching and
-2.57 mW leakage; these three add to 117.15 mW, and the sign-off does not
-split the rest of the total by kind. The workload lasts 61,777 ns and takes
-9,832 nJ. Leakage of the hand-off netlist in the hand-off timing session
-(``make check-handoff``, run 15): 3.925 mW at SS, of which 1.605 mW in the
-standard cells, and 2.467 mW at FF, of which 0.147 mW in the standard
-cells; the SRAMs' 2.320 mW is that of their typical view at both corners.
+At 1.60 GHz the sign-off gives 113.86 mW internal, 19.92 mW switching and
+2.68 mW leakage in the standard cells and the macros' Liberty, and the
+rest of the total is the SRAMs' stated power; the workload lasts
+57,609 ns and takes 10,281 nJ. At 1.40 GHz the workload lasts
+61,777 ns and takes 10,048 nJ. Leakage of the hand-off netlist in the hand-off
+timing session (``make check-handoff``, run 25): 4.489 mW at SS, of which
+2.168 mW in the standard cells, and 2.528 mW at FF, of which 0.207 mW in
+the standard cells; the SRAMs' 2.320 mW is that of their typical view at
+both corners. Leakage does not depend on the grade.
 
 Supply
 ------
@@ -304,11 +310,26 @@ with its bumps or its own M9 or upper grid, anywhere along them.
 The tile's static drop was analysed with bumps of each rail 43.2 um apart
 in both directions (VDD bumps at x = 18.36 + 43.2 i, VSS at 7.56 + 43.2 i),
 each fed over the M9 strap under its 16 um pad at five points 4 um apart,
-2.5 mW per window SRAM and 1 mW per other macro: 1.89% of VDD (13.2 mV)
-and 1.38% on VSS at sign-off (R10). The drops of the levels add, so of the
-3% per rail the top level's grid and bumps may take at most 1.11% on VDD
-and 1.62% on VSS at the tile's supply pins. A sparser bump pitch than
-43.2 um raises the tile's own share.
+at the workload's power of each grade (R14):
+
+=========  ================  ================  ======================
+grade      VDD               VSS               share left to the top
+=========  ================  ================  ======================
+1.40 GHz   1.91% (13.4 mV)   1.46% (10.2 mV)   1.09% VDD, 1.54% VSS
+1.60 GHz   2.08% (14.5 mV)   1.63% (11.4 mV)   0.92% VDD, 1.37% VSS
+=========  ================  ================  ======================
+
+The drops of the levels add, so of the 3% per rail the top level's grid and
+bumps may take only the share in the last column at the tile's supply
+pins. At 1.60 GHz the tile takes more of the budget than release 1.0's
+1.89% and 1.38%, because the same grid carries more power. The worst VDD
+drop is at a north window SRAM (``g_bank[7]``, at 136.3, 249.3 um) and the
+worst VSS drop at a clock buffer in the southwest corner (28.4, 9.2 um).
+The grid was not strengthened for the faster grade: the drop stays within
+3% at both grades, and denser M7 straps would take signal tracks over the
+alignment network, the region that limits routing, so the top level keeps
+the smaller share. A sparser bump pitch than 43.2 um raises the tile's own
+share.
 
 Resets
 ------

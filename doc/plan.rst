@@ -574,7 +574,7 @@ mesh covers the whole L, and the M9 straps are the block's supply pins.
 The static drop assumes bumps of each rail 43.2 um apart, each fed over the
 M9 strap under its 16 um pad (five points 4 um apart), 2.5 mW per window
 SRAM and 1 mW per other macro: 1.89% on VDD and 1.38% on VSS at sign-off
-(run 15, sign-off run R10), against 3% per rail. A grid with M7 straps at
+on release 1.0 (run 15, R10), and on run 25 1.91% and 1.46% at 1.40 GHz and 2.08% and 1.63% at 1.60 GHz (R14), against 3% per rail. A grid with M7 straps at
 21.6 um dropped 3.18% and 3.60% (run 12).
 
 Clock tree
@@ -595,37 +595,34 @@ registers and macros. ``reg_clk`` enters on the south edge at x = 8.9 and
 clocks the 87 flops of the register port and the scan lockup latch through
 its own small tree and seven enable gates.
 
-===============================  ============  =====================================
-figure                           aim           run 15
-===============================  ============  =====================================
-arrival spread at the core's     60 ps         48.2 ps at SS, 36.4 ps at FF
-registers and SRAMs                            (23,721 sinks)
-related-register skew            40 ps         tree builder's bound
-port registers from their mean   35.7 ps       20.1 ps at SS (sign-off, R10)
-tree slew at SS                  60 ps         101.1 ps worst, at the input of a leaf
-                                               buffer behind an alignment-network gate;
-                                               11 pins over 60 ps (clock slew report
-                                               against the aim)
-sink slew                        50 ps         46.7 ps worst at SS in the flow's report
-clock slew at sign-off (TT)      60 ps         32.0 ps (R10)
-tree buffers and wire            none          1,445 buffers, 45,393 um
-insertion delay of clk           none          262.7 to 310.9 ps at SS,
-                                               173.5 to 209.8 ps at FF
-insertion delay of reg_clk       none          80.5 to 86.1 ps at SS,
-                                               48.9 to 52.0 ps at FF
-===============================  ============  =====================================
+===============================  ============  =====================  =====================
+figure                           aim           run 15 (release 1.0)   run 25
+===============================  ============  =====================  =====================
+arrival spread at the core's     60 ps         48.2 ps at SS,         47.5 ps at SS,
+registers and SRAMs                            36.4 ps at FF          36.6 ps at FF
+port registers from their mean   35.7 ps       20.1 ps at SS          14.0 ps at SS
+tree slew at SS                  60 ps         101.1 ps worst,        58.1 ps worst,
+                                               11 pins over           0 pins over
+sink slew                        50 ps         46.7 ps at SS          46.8 ps at SS
+clock slew at sign-off (TT)      60 ps         32.0 ps                36.2 ps
+insertion delay of clk           none          262.7 to 310.9 ps SS   297.3 to 344.8 ps SS
+                                               173.5 to 209.8 ps FF   192.1 to 228.7 ps FF
+insertion delay of reg_clk       none          80.5 to 86.1 ps SS     69.0 to 71.6 ps SS
+                                               48.9 to 52.0 ps FF     41.2 to 42.6 ps FF
+===============================  ============  =====================  =====================
 
 The tree is built after placement with the placement regions removed, with
-sinks clustered in groups of at most 12 within 25 um, so that the slew at
-the register pins stays inside the kit's limit at SS. The tree builder's
-slew aim of 60 ps is not met everywhere at SS: eleven pins of the core
-clock's tree, buffer inputs and gate outputs, most of them behind the
-alignment network's gates, stand at 60.2 to 101.1 ps. The kit's limit is
-320 ps, and the constraints set no clock-path limit; the register and SRAM
-clock pins stay under the sink aim. The replica-to-enable
-paths have 191.2 ps of setup slack at SS, the tightest path of the freeze
-group (the project's timing report of the freeze and broadcast paths).
+sinks clustered in groups of at most 12 within 25 um, and a buffer on every
+80 um of tree wire, so that no pin of the tree waits behind a long branch.
+Without that buffer distance, release 1.0 left eleven pins, buffer inputs
+and gate outputs behind the alignment network's gates, at 60.2 to
+101.1 ps; growing those gates after the tree met the aim too but widened
+the arrival spread to 67 ps (run 21). The buffers add about 35 ps of
+insertion. The kit's limit is 320 ps, and the constraints set no
+clock-path limit. The replica-to-enable paths keep positive setup slack at
+both grades (the project's timing report of the freeze and broadcast
+paths).
 After routing, the ECO step balances the routed tree toward an aim of
 55 ps in the flow's own measure, and keeps its edits only if their reroute
-stays free of slew, capacitance and slack misses; on run 15 the flow's
-spread was 50.5 ps, and the step made no edit.
+stays free of slew, capacitance and slack misses; on run 25 the flow's
+spread was 50.0 ps, and the step made no edit.
