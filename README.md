@@ -5,116 +5,112 @@ accelerator: a staggered-grid orthorhombic solver that advances one brick of
 the model by one leapfrog time step per pass. Bricks stream in and out plane
 by plane on two 64-bit AXI4-Stream ports, and a request and acknowledge
 register port loads the stencil coefficients, the material table and the
-brick size. The tile is one flat hard macro in ASAP7 at 1.40 GHz, with 18
-SRAMs and two derivative lanes.
+brick size. The tile is one flat hard macro in ASAP7 with 18 SRAMs and two
+derivative lanes, with two speed grades on one layout: the specification's
+1.40 GHz (0.714 ns) and a faster 1.60 GHz (0.625 ns).
 
 ![floorplan](runs/layout.png)
 
-The picture is the floorplan of the release layout, written by
-`make picture` (`scripts/floorplan_picture.py`) from the final DEF of the
-release build (commit d8fa74d, release record R11): the five south and
-three north window banks with their channels, the material SRAMs on the
-west edge, the standard cells coloured by unit, the pins by bus, and the
-notch at the northeast left for the router. Wiring is left out.
+The picture is the floorplan of run 25, the layout signed off at both
+grades, written by `make picture` (`scripts/floorplan_picture.py`) from
+its final DEF (commit 6f646a4): the five south and three north
+window banks with their channels, the material SRAMs on the west edge, the
+standard cells coloured by unit, the pins by bus, and the notch at the
+northeast left for the router. Wiring is left out.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit d8fa74d. From a clean checkout of it, with `build/`
-empty, `make signoff SIGNOFF_ARGS=--release` ran end to end and ended
-**SIGNOFF PASS** with the release bars, the `rebuilt` check included, and
-every own check passing, in 59 minutes on this machine: SIGNOFF PASS, 31
-passed (lock and rebuilt among them), frozen, antenna and levels not
-applicable, every figure equal to `runs/signoff.csv` (run record R11,
-Release 1.0). Each own check's must-fail target failed on its bad input in
-the same build. The layout is that of run 15, which the release build
-repeats byte for byte. The commits after d8fa74d change only documents,
-the run records and the picture. Integration takes the views in `views/`
-and the GDS and SPEF from `make views` (sizes and SHA-256 sums in R11); the
-Integration notes (`doc/`) give what the top level must provide, with
-figures.
+Release 1.0 is commit d8fa74d, the 1.40 GHz grade alone: a clean
+`make signoff SIGNOFF_ARGS=--release` of it ended SIGNOFF PASS (run record
+R11). Its layout is run 15.
+
+Release 2.0 adds the 1.60 GHz grade on the same outline, macros, pins,
+function and lane count. Its candidate is commit 7eea8da: the RTL of
+commit b886f15 and the layout of run 25, signed off with every check at
+both grades, `ewt_tile` at 0.714 ns and `ewt_tile-1g60` at 0.625 ns, each
+ending SIGNOFF PASS (R14), with the own checks passing at both grades. The
+release itself, a clean `make signoff SIGNOFF_ARGS=--release` of the
+candidate from an empty build folder, has not been run yet, so release 2.0
+is not named. Until then the sign-off of record at 1.40 GHz is that of run
+25 in R14, and release 1.0 stays the last release.
 
 ## Status
 
-The table gives each target of the specification against the measurement
-of the release. Every figure comes from the release build of commit d8fa74d
-(release record R11), whose layout is that of run 15 (commit ebdd249 from
-the tree step on) byte for byte: the sign-off figures from its `make
-signoff` run, the own-check figures from the same run, and the clock slew
-report from `make clock-slew-aim` on that layout. The sign-off figures equal
-those of the earlier whole run R10 and of `runs/signoff.csv`.
+The table gives each target of the specification against run 25 at each
+grade. The sign-off figures come from the whole sign-off runs of R14 with
+recording (`runs/signoff.csv`), the own-check figures from `make check-own
+check-floorplan scan-sim check-handoff clock-slew-aim` on the same build.
 `signoff/pending` is empty. The figures rest on typical-only SRAM views and
 are estimates.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, SS setup | 0.714 ns, 21 ps uncertainty, 5% OCV | +11.6 ps slack (sign-off) | run 15, R11 |
-| hold at SS, TT and FF | 8 ps uncertainty | +3.8 ps worst slack (sign-off), at FF | run 15, R11 |
-| shift mode at 100 MHz | met | +387.9 ps setup, +3.8 ps hold (sign-off) | run 15, R11 |
-| freeze and broadcast timing report (acceptance) | positive slack at SS and FF | freeze: +191.2 ps setup, +179.2 ps hold at SS; +334.1 ps, +86.0 ps at FF. Broadcast: +88.3 ps, +27.0 ps at SS; +346.6 ps, +12.3 ps at FF | run 15, R11, own check |
-| sustained rate (acceptance) | 98% of ideal scaled by ready duty, bit-exact | 124.18% of the scaled ideal (93.3% unscaled), bit-exact | bench workload, R11 |
-| cells | about 83,000 | 89,094 synthesized at LANES = 2 (sign-off); 102,159 placed with taps, tree and repair | run 15, R11 |
-| starting utilization | 62% | 62.2% of the L core, side 293.76 um | run 15, own check |
-| outline | L, fixed at RTL freeze | 86,294.9 um2 bounding square, at most 86,295.0 (locked goal) | run 15, R11 |
-| pin edges | plane-in on the notch's vertical edge, plane-out on its horizontal edge, register port and scan on the south edge | as specified, 0 ports off their edge | run 15, own check |
-| layers | signals on M1 to M7, M8 and M9 for power | signal wire on M2 to M7 only (none on M1, M8, M9); supply rails and straps on M1, M2 and M5 to M9, with via stacks through M3 and M4 | run 15, R11, own check |
-| bit-exact result | every beat | 12 bench runs pass | R11 |
-| clock skew | 60 ps | 48.2 ps spread at SS, 36.4 ps at FF | run 15, own check |
-| port register skew | 35.7 ps from the mean | 20.1 ps at SS (sign-off) | run 15, R11 |
-| clock-path slew at SS | no limit in the SDC; the kit's 320 ps, the tree's aim 60 ps | 101.1 ps worst at SS, at a leaf buffer's input behind an alignment-network gate, 11 pins over the aim (`make clock-slew-aim`); 46.7 ps worst at the register and SRAM clock pins; sign-off's clock slew, taken at TT, 32.0 ps against 60 | run 15, R11, own report |
-| SLVT share | at most 28% | 15.53% | run 15, own check |
-| reset state | no unknown control output | passes, RTL and netlist | run 15, own check |
-| router DRC | none | 0 markers on the whole die, and no global-route overflow | run 15 |
-| DRC deck | no error class beyond a stock block's | passes on 180 of the die's 900 windows of 10 um, the sample that the sign-off command takes at this size; 180,513 markers in 14 rules that stock blocks break too, not judged; the SRAMs are black boxes | run 15, R11 |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | R11 |
-| coverage | 90% lines and branches | 99.2% and 99.2% | R11 |
-| IR drop | 3% per rail | 1.89% VDD, 1.38% VSS (sign-off) | run 15, R11 |
-| power | (reported) | 159.15 mW at TT on the workload | run 15, R11 |
-| hand-off views | GDS, LEF, netlist, constraints, SS and FF models | all built by `make views`; the text views committed in `views/` and equal to the built ones (`rebuilt`); each mode's SDC stands alone, and the hand-off set alone times within 0.05 ps of the flow | run 15, R11, own check |
+| target | specification | 1.40 GHz (0.714 ns) | 1.60 GHz (0.625 ns) | run |
+|---|---|---|---|---|
+| core clock, SS setup | 21 ps uncertainty, 5% OCV | +97.7 ps slack (sign-off) | +8.7 ps slack (sign-off), in the update unit's normal-stress multiplier | run 25, R14 |
+| hold at SS, TT and FF | 8 ps uncertainty | +7.0 ps worst, at FF (sign-off) | +7.0 ps worst, at FF, on reg_wdata (sign-off) | run 25, R14 |
+| stream input hold at FF | at least +10 ps (release 2.0 aim) | +33.4 ps worst (plane_in_tdata), plane_out_tready +55.6 ps, in the flow's final timing (`scripts/stream_hold.tcl`); +3.8 ps on plane_out_tready in release 1.0 | the same | run 25, R14 |
+| shift mode at 100 MHz | met | +287.8 ps setup, +7.0 ps hold (sign-off) | +198.8 ps setup, +7.0 ps hold (sign-off) | run 25, R14 |
+| freeze and broadcast timing report (acceptance) | positive slack at SS and FF | freeze +182.7 / +142.9 ps (setup / hold) at SS, +320.5 / +66.0 at FF; broadcast +98.2 / +46.9 at SS, +351.7 / +22.7 at FF | freeze +93.7 / +142.9 ps at SS, +231.5 / +66.0 at FF; broadcast +9.2 / +46.9 at SS, +262.7 / +22.7 at FF | run 25, own check |
+| sustained rate (acceptance) | 98% of ideal scaled by ready duty, bit-exact | 124.18% of the scaled ideal, bit-exact, 39,507 cycles | 124.21% of the scaled ideal, bit-exact, 39,496 cycles | bench workload, R14 |
+| cells | about 83,000; up to about 110,000 signed off in one level | 87,759 synthesized at LANES = 2 (sign-off); 104,968 placed with taps, tree and repair | the same | run 25 |
+| starting utilization | 62% | 62.1% of the L core, side 293.76 um | the same | run 25, own check |
+| region density | alignment network and lanes at most 73%, the rest 75%, of each region's free area | at placement: alignment network 66.5%, lanes 64.9% and 56.7%, update unit 68.9% (padded, at most 73%); stream in 63.3%, stream out 70.8% (at most 75%) | the same | run 25, own check |
+| cells without function | none | 0 cells drive nothing (17 in release 1.0) | the same | run 25, own check |
+| outline | L, fixed at RTL freeze | 86,294.9 um2 bounding square, at most 86,295.0 (locked goal) | the same | run 25, R14 |
+| pin edges | plane-in on the notch's vertical edge, plane-out on its horizontal edge, register port and scan on the south edge | as specified, 0 ports off their edge | the same | run 25, own check |
+| bit-exact result | every beat | 12 bench runs pass | 12 bench runs pass | R14 |
+| clock skew | 60 ps | 47.5 ps spread at SS, 36.6 ps at FF | the same | run 25, own check |
+| port register skew | 35.7 ps from the mean | 14.0 ps at SS (sign-off) | 14.0 ps, against 31.25 ps at this grade (sign-off) | run 25, R14 |
+| clock-path slew at SS | the tree's aim 60 ps | 58.1 ps worst, at an alignment-network gate, 0 pins over the aim (`make clock-slew-aim`; 11 pins over, up to 101.1 ps, in release 1.0) | the same | run 25, own report |
+| SLVT share | at most 28% | 23.33% | the same | run 25, own check |
+| reset state | no unknown control output | passes, RTL and netlist | the same | run 25, own check |
+| router DRC | none | 0 markers on the whole die | the same | run 25 |
+| DRC deck | no error class beyond a stock block's | passes on 180 of the die's 900 windows of 10 um, the sample that the sign-off command takes at this size; 192,538 markers in 14 rules that stock blocks break too, not judged; the SRAMs are black boxes | the same | run 25, R14 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | R14 |
+| coverage | 90% lines and branches | 99.2% and 99.2% | 99.2% and 99.2% | R14 |
+| IR drop | 3% per rail | 1.91% VDD, 1.46% VSS (sign-off) | 2.08% VDD, 1.63% VSS (sign-off) | run 25, R14 |
+| power | (reported) | 162.65 mW at TT on the workload (sign-off) | 178.46 mW at TT on the workload (sign-off) | run 25, R14 |
+| hand-off views | GDS, LEF, netlist, constraints, SS and FF models | all built by `make views`, with each grade's constraints of both modes; the text views committed in `views/` and equal to the built ones (`rebuilt`) | the same layout and models | run 25, R14, own check |
 
-The clock arrival spread, open since R08, closed once the placement regions
-were removed before the tree: they had pushed the tree's new cells out to
-their edges, away from the registers inside (R10).
-
-Known weaknesses: the stream-out read request keeps no reset of its own in a
-mutant that no test catches, because a reset of the specified minimum length
-clears it through the grant. The bench's check of the index ring release
-depends on pause lengths that suit the present sequencer timing. The layout
-is close to the routing limit over the alignment network (R07), and the
-ECO's reroutes there can come out longer than their estimate (R09). The
-repairs before the ECO can swap many cells to SLVT at once; the ECO's
-threshold recovery brings the share back under its aim only as far as
-slack and slew limits allow. Hold slack at sign-off is +3.8 ps at FF on top
-of the 8 ps uncertainty, on the input path from plane_out_tready, which
-rests on the port budget; flat timing at a top level can read a block's
-hold a few ps worse than the block alone (integration notes, Hold on
-plane_out_tready). The sign-off's equivalence check rests 504 of 74,033
-compare points on random cycles; the landing checks prove the routed
-netlist equal to the RTL with the equivalence tool. LANES = 3 runs at about
-90% of its ideal rate.
-
-Found by the release work: the LEF's SIZE is the bounding square, since
-the kit's technology LEF has no OVERLAP layer, so only the obstructions,
-cut to the L, tell a top-level tool that the notch is free. The Liberty
-models are of functional mode only. The hand-off timing check compares the
-hand-off set with the flow's own extraction and timer; sign-off extracts
-and times the layout itself and reads the worst hold at FF as +3.8 ps
-against the flow's +6.2 ps, so the hand-off set's timing is not sign-off's.
-The DRC deck judges a sample of windows, not the whole die. The scan stitch left the 16 buffers and the tie cell that held
-the scan outputs low before stitching with open outputs: 17 cells with no
-function, which cost area and leakage only. Eleven pins of the core
-clock's tree exceed the tree builder's slew aim of 60 ps at SS, up to
-101.1 ps at a leaf buffer's input behind an alignment-network gate; no
-limit of the constraints or the kit is broken, but the tree is not as
-even as its aim.
+Known weaknesses: four mutants of the sign-off's mutation test survive,
+and each is equivalent in function under legal use, so no test at the
+ports can catch it: `sr_req` in stream out without its reset (a reset of
+the minimum length clears it through the grant), `left_one` forced to 1
+while the sequencer is idle (the first take of every pass overwrites it
+before it is read), `taken_done` entering a pass as 0 (its only reader
+sees no valid slot until the first take), and old-value reads tagged as
+y reads (their step is 0 and the extra zero test on the row never fires
+inside a pass). Those four were found equivalent by reading the RTL and
+by comparing full traces of the core bench with and without each mutant,
+not by a proof. The core bench (`tests/core`), the unit benches and the stream
+benches are run by hand, not by CI; the register-port bench did not build
+from commit fdcd990 to commit 13c0445, unseen for that reason. The bench's check of the index ring release depends
+on pause lengths that suit the present sequencer timing. The 1.60 GHz
+grade closes with +8.7 ps of setup slack at sign-off and +0.1 ps in the
+flow's own timing, so a change anywhere in the RTL or the flow can break
+it. Lane 1's cells are placed in two parts, one beside the material table
+and one at the east end of the alignment network. The alignment network is the
+routing-critical region: the update unit's padding pressed it to 80% in
+places and left 38 markers (run 22), and the ECO's reroutes there leave
+shorts that only removing the nets' wires clears (run 25). The routing
+stage's repair took the port buffer off `rst_n` in run 25; the ECO puts it
+back. The sign-off's equivalence check rests part of its compare points on
+random cycles; the landing checks prove the final netlist equal to the RTL
+with the equivalence tool. LANES = 3 runs at about 89% of its ideal rate.
+The LEF's SIZE is the bounding square, since the kit's technology LEF has
+no OVERLAP layer, so only the obstructions, cut to the L, tell a top-level
+tool that the notch is free. The Liberty models are of functional mode
+only. The DRC deck judges a sample of windows, not the whole die.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1cab355, the last change to `rtl/` and `sim/`,
-with LANES = 2. The outline is a square of side S = 293.76 um with its
+The RTL of the faster grade is frozen at commit b886f15, the last change
+to `rtl/` and `sim/`, with LANES = 2. Release 1.0's RTL was frozen at
+commit 1cab355. The outline is a square of side S = 293.76 um with its
 northeast quarter cut, from 62% starting utilization (cell area plus macro
 area over the L core), and the bounding square's area S x S = 86,294.9 um2
-is a goal of the locked limits (`die_area_um2`, at most 86,295.0 um2). A later change to
-the RTL needs a reason from a report, a review finding or a failing test.
+is a goal of the locked limits (`die_area_um2`, at most 86,295.0 um2). A
+later change to the RTL needs a reason from a report, a review finding or
+a failing test.
 
 ## Building
 
@@ -125,14 +121,15 @@ taken from `$FLOW_HOME/platforms/asap7`.
 
 | command | result |
 |---|---|
-| `make synth` ... `make route` | each layout stage, saved as a database and DEF under `build/ewt_tile/results` |
+| `make synth` ... `make eco` | each layout stage, saved as a database and DEF under `build/ewt_tile/results`; the layout is built at 0.625 ns |
 | `make final` | merged GDS |
-| `make views` | hand-off views in `build/ewt_tile/views`: GDS, LEF, Liberty SS and FF, netlist, SPEF, and the SDC of each mode |
+| `make views` | hand-off views in `build/ewt_tile/views`: GDS, LEF, Liberty SS and FF, netlist, SPEF, and the SDC of each grade and mode |
 | `make update-views` | copies the built text views into `views/` |
 | `make check-handoff` | times the hand-off set alone, each mode and corner in a fresh session, against the flow's final timing |
 | `make picture` | the floorplan picture `runs/layout.png` from the final DEF |
-| `make signoff` | everything from a clean checkout, then the sign-off command and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars |
-| `.ci/run` | the landing checks: bench, coverage and mutants, flow through detailed routing, early constraint checks, floorplan and scan targets, scan shift and equivalence |
+| `make signoff` | everything from a clean checkout, then the sign-off command for both grades (`signoff/ewt_tile.toml`, `signoff/ewt_tile_1g60.toml`) and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars |
+| `make path-classes` | the endpoints under a slack, sorted by path class, for the run records |
+| `.ci/run` | the landing checks: bench, coverage and mutants, the flow through the ECO with each grade's slack, early constraint checks of both grades, floorplan and scan targets, scan shift and equivalence |
 
 `build/` may be a link to a cache folder. Stages are redone when the
 content of their inputs changes.
@@ -152,7 +149,8 @@ content of their inputs changes.
 | `scan/` | scan flop swap, chain stitching and the shift simulation bench |
 | `checks/` | the project's own checks of targets that the sign-off command does not measure |
 | `scripts/` | the generator of the group schedule tables, the floorplan picture and the port arc tables of the integration notes |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration of each grade, their shared part, the locked limits and the pending list |
+| `designs/` | the faster grade's design description, generated by `make grade-designs` |
 | `tools/` | everything that names a particular tool |
 | `views/` | the hand-off text views, generated by `make views` |
 | `runs/` | the run table, run records, the sign-off figures of record and the floorplan picture |
