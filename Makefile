@@ -182,6 +182,7 @@ include checks/checks.mk
 include tools/scan_sim.mk
 include tools/equivalence.mk
 include tools/bench.mk
+include checks/benches.mk
 include checks/own.mk
 include tools/own_checks.mk
 

@@ -1,6 +1,6 @@
 #!/bin/sh
 # each core assertion must fire on a copy of the RTL broken on purpose: tests/core/assertions.sh
-work=${CORE_BUILD:-/var/cache/ewt/core}/mut
+work=${CORE_BUILD:-build/core}/mut
 status=0
 check() {
   name=$1; file=$2; from=$3; to=$4; expect=$5; case=${6:-gaps}; args=${7:-+in_withhold=90 +out_withhold=60}
@@ -12,7 +12,7 @@ text = open(path).read()
 assert old in text, "pattern not found: " + old
 open(path, "w").write(text.replace(old, new, 1))
 PY
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DLANES=2 --top-module core_tb \
+  verilator --binary --timing -j ${BENCH_JOBS:-2} -Wno-fatal -Wno-lint -Wno-style -DLANES=2 --top-module core_tb \
     -Mdir $work/$name/obj -o tb tests/core/core_tb.sv $work/$name/rtl/*.sv $work/$name/sim/*.sv > $work/$name/build.log 2>&1
   if timeout 300 $work/$name/obj/tb +case=$case $args 2>&1 | grep -q "$expect"; then
     echo "fires: $name"

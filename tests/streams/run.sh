@@ -4,14 +4,14 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 rtl=$here/../../rtl
 sim=$here/../../sim
-build=${BUILD:-/var/cache/ewt/streams}
+build=${BUILD:-$here/../../build/streams}
 mkdir -p "$build"
 status=0
 
 compile() {
   local top=$1
   shift
-  verilator --binary --timing -Wno-INITIALDLY -Wno-WIDTHEXPAND --top-module "$top" \
+  verilator --binary --timing -j "${BENCH_JOBS:-1}" -Wno-INITIALDLY -Wno-WIDTHEXPAND --top-module "$top" \
     -Mdir "$build/obj_$top" -o sim "$here/$top.sv" "$@" > "$build/$top.build.log" 2>&1 \
     || { echo "FAIL $top: build, see $build/$top.build.log"; status=1; return 1; }
 }

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Build and run the arithmetic benches in Verilator against numpy vectors.
 
-Usage: run_unit.py [--count N] [--seed S] [--jobs J] [--corrupt UNIT] [--rtl DIR] [UNIT ...]
+Usage: run_unit.py [--count N] [--seed S] [--jobs J] [--corrupt UNIT] [--build DIR] [--rtl DIR] [UNIT ...]
 
 --corrupt flips one expected bit of UNIT's vectors, so that its bench must
 fail; the run then passes only if it does.
@@ -77,9 +77,9 @@ def main():
     parser.add_argument("units", nargs="*")
     parser.add_argument("--count", type=int, default=200000)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--corrupt")
-    parser.add_argument("--build", default="/var/cache/ewt/fp/unit")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit"))
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
     args = parser.parse_args()
     units = args.units or list(SOURCES)

@@ -5,6 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${1:-$root/build/unit_regs}
 seeds=${2:-"1 2 3 4 5 6 7 8"}
+jobs=${BENCH_JOBS:-2}
 status=0
 
 cd "$root" || exit 1
@@ -13,7 +14,7 @@ for variant in files files_metastable; do
   work=$build/$variant
   mkdir -p "$work"
 
-  if ! verilator --binary --timing --timescale 1ps/1ps -Wno-ZERODLY -j 2 --top-module tb_regs \
+  if ! verilator --binary --timing --timescale 1ps/1ps -Wno-ZERODLY -j "$jobs" --top-module tb_regs \
       -f tests/unit_regs/$variant.f --Mdir "$work" -o tb_regs --x-initial unique --x-assign unique \
       > "$work/build.log" 2>&1; then
     echo "FAIL unit_regs $variant: build, see $work/build.log"
@@ -45,7 +46,7 @@ done
 # wrappers and memory models
 work=$build/wrappers
 mkdir -p "$work"
-if verilator --binary --timing --timescale 1ps/1ps -Wno-ZERODLY -j 2 --top-module tb_wrappers \
+if verilator --binary --timing --timescale 1ps/1ps -Wno-ZERODLY -j "$jobs" --top-module tb_wrappers \
     -f tests/unit_regs/files_wrappers.f --Mdir "$work" -o tb_wrappers > "$work/build.log" 2>&1 &&
     "$work/tb_wrappers" > "$work/run.log" 2>&1 && grep -q '^PASS unit_wrappers' "$work/run.log"; then
   grep '^PASS unit_wrappers' "$work/run.log"

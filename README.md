@@ -81,9 +81,12 @@ sees no valid slot until the first take), and old-value reads tagged as
 y reads (their step is 0 and the extra zero test on the row never fires
 inside a pass). Those four were found equivalent by reading the RTL and
 by comparing full traces of the core bench with and without each mutant,
-not by a proof. The core bench (`tests/core`), the unit benches and the stream
-benches are run by hand, not by CI; the register-port bench did not build
-from commit fdcd990 to commit 13c0445, unseen for that reason. The bench's check of the index ring release depends
+not by a proof. The core bench (`tests/core`) at LANES = 1, 2 and 3, the
+arithmetic, register-port and stream benches, and the must-fail runs of the
+core bench's assertions and of the arithmetic vectors now run in the landing
+checks (`make unit-benches`). They were run by hand before, and the
+register-port bench did not build from commit fdcd990 to commit 13c0445,
+unseen for that reason. The bench's check of the index ring release depends
 on pause lengths that suit the present sequencer timing. The 1.60 GHz
 grade closes with +8.7 ps of setup slack at sign-off and +0.1 ps in the
 flow's own timing, so a change anywhere in the RTL or the flow can break
@@ -129,7 +132,7 @@ taken from `$FLOW_HOME/platforms/asap7`.
 | `make picture` | the floorplan picture `runs/layout.png` from the final DEF |
 | `make signoff` | everything from a clean checkout, then the sign-off command for both grades (`signoff/ewt_tile.toml`, `signoff/ewt_tile_1g60.toml`) and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars |
 | `make path-classes` | the endpoints under a slack, sorted by path class, for the run records |
-| `.ci/run` | the landing checks: bench, coverage and mutants, the flow through the ECO with each grade's slack, early constraint checks of both grades, floorplan and scan targets, scan shift and equivalence |
+| `.ci/run` | the landing checks: bench, coverage and mutants, the unit, core and stream benches with their must-fail runs (`make unit-benches`), the flow through the ECO with each grade's slack, early constraint checks of both grades, floorplan and scan targets, scan shift and equivalence |
 
 `build/` may be a link to a cache folder. Stages are redone when the
 content of their inputs changes.
