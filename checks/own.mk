@@ -127,13 +127,13 @@ check-handoff:
 	    HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) FLOW_REPORT=$(call handoff_report,$(grade),$(mode)),checks/handoff_timing.tcl) ) || failed=1;))) \
 	exit $$failed
 
-# The project's own constraints source the sign-off helper and read the mode from the environment, so
-# as hand-off constraints they must fail; and in each grade's constraints a clock period cut by 64 ps
-# must part the slack from the flow's.
+# The project's own constraints source the sign-off helper and read the mode and the core period from
+# the environment, so as hand-off constraints they must fail; and in each grade's constraints a clock
+# period cut by 64 ps must part the slack from the flow's.
 HANDOFF_CUT_PS := 64
 check-handoff-fail:
 	@$(call check_must_fail,handoff_not_standalone,$(HANDOFF_INPUTS) HANDOFF_SDC=constraints/ewt_tile.sdc \
-	  HANDOFF_MODE=func HANDOFF_CORNER=slow FLOW_REPORT=$(call handoff_report,ewt_tile,func),checks/handoff_timing.tcl,^FAIL standalone: func constraints ewt_tile.sdc reach outside the hand-off set on 3 lines)
+	  HANDOFF_MODE=func HANDOFF_CORNER=slow FLOW_REPORT=$(call handoff_report,ewt_tile,func),checks/handoff_timing.tcl,^FAIL standalone: func constraints ewt_tile.sdc reach outside the hand-off set on 5 lines)
 	@mkdir -p $(CHECKS_DIR)
 	$(foreach grade,$(GRADES),$(call handoff_cut,$(firstword $(subst :, ,$(grade))),$(lastword $(subst :, ,$(grade)))))
 
@@ -143,7 +143,7 @@ define handoff_cut
 	@if cmp -s $(HANDOFF_DIR)/$(1)_func.sdc $(CHECKS_DIR)/handoff_short_period_$(1).sdc; then \
 	  echo "handoff_short_period_$(1): no clock period found to cut"; exit 1; fi
 	@$(call check_must_fail,handoff_short_period_$(1),$(HANDOFF_INPUTS) HANDOFF_SDC=$(CHECKS_DIR)/handoff_short_period_$(1).sdc \
-	  HANDOFF_MODE=func HANDOFF_CORNER=slow FLOW_REPORT=$(call handoff_report,$(1),func),checks/handoff_timing.tcl,^FAIL handoff_setup: func slow worst slack -[0-9.]+ ps)
+	  HANDOFF_MODE=func HANDOFF_CORNER=slow FLOW_REPORT=$(call handoff_report,$(1),func),checks/handoff_timing.tcl,^FAIL handoff_setup: func slow worst slack -?[0-9.]+ ps, flow.s final timing -?[0-9.]+ ps, difference 6[0-9.]+ ps)
 
 endef
 
