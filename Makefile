@@ -179,6 +179,7 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 include checks/checks.mk
+include checks/formal/formal.mk
 include tools/scan_sim.mk
 include tools/equivalence.mk
 include tools/bench.mk
