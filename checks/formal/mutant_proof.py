@@ -170,7 +170,7 @@ def state_list(unit, work, register):
 def write_sby(name, work, proof, timeout):
     unit = proof['unit']
     files = [str(RTL / f'{module}.sv') for module in UNITS[unit]]
-    files += [str(FORMAL / 'icg_model.sv'), str(FORMAL / f'{unit}_unit.sv')]
+    files += [str(FORMAL / 'icg_model.sv'), str(FORMAL / f'{unit}_unit.sv'), str(FORMAL / 'control_nets.svh')]
     if 'mutant' in proof:
         mutated = MUTANTS[proof['mutant']][0]
         macro = {'tile_ctrl': 'CONTROL_MUTANT', 'stream_out': 'OUTPUT_MUTANT', 'stream_in': 'INPUT_MUTANT'}[mutated]
