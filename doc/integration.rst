@@ -13,8 +13,9 @@ The tile has two speed grades on one layout: the specification's 1.40 GHz
 (0.714 ns) and 1.60 GHz (0.625 ns). The layout is the same at both, so the
 outline, pins, clock tree, hold figures and timing models are the same; the
 late margins, power and drop differ. Every figure below is that of run 25,
-the layout signed off at both grades, from its sign-off runs (R14) and the
-own checks on the same build. The SRAM macros have typical views only, so
+the layout of release 2.0 signed off at both grades, from its sign-off runs
+(R14) and the own checks on the same build; the release build (R15) gave
+the same layout and figures. The SRAM macros have typical views only, so
 every figure that depends on their timing or power is an estimate.
 
 Outline and abutment

@@ -39,6 +39,7 @@ run  LANES    side (um)  reached    WNS     TNS    hold WNS  DRC    overfl  area
 23   2        293.76     final      +0.5    0      +7.5      0      .       13,818  R13
 24   2        293.76     routing    -28.2   -189   +3.7      0      .       13,818  R13
 25   2        293.76     final      +0.1    0      +6.8      0      .       13,886  R13, R14
+26   2        293.76     final      +0.1    0      +6.8      0      .       13,886  R15
 ===  =======  =========  =========  ======  =====  ========  =====  ======  ======  ==========
 
 From run 17 on, the layout is built with the core clock at 0.625 ns and
@@ -46,7 +47,10 @@ the slack is that at 0.625 ns; the final stage reports the same layout at
 0.714 ns too (R13). Run 18 is the deeper arithmetic, dropped at
 placement, and run 22 stopped when extraction refused the shorts of the
 router's 38 markers. Runs 23 and 24 ran side by side at eight threads
-each. Overflow was not recorded from run 17 on.
+each. Overflow was not recorded from run 17 on. Run 26 is the clean build of
+commit 060cf9a, release 2.0, from an empty build folder: every DEF from
+placement on, the netlist, SPEF, GDS, LEF and Liberty models equal run
+25's byte for byte.
 
 Run 8 stopped in legalization. Runs 7 to 9 and 12 ran at six threads.
 Run 12 is the clean build of commit 53867d0, run 13 that of commit
