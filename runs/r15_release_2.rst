@@ -173,5 +173,6 @@ Open after the release
 
 Nothing of the sign-off or of the own checks. The weaknesses are listed in
 the README, among them the thin setup margin at 0.625 ns (+8.7 ps at
-sign-off, +0.1 ps in the flow), the surviving mutant 105 whose equivalence
-is not proved, and lane 1 placed in two parts.
+sign-off, +0.1 ps in the flow) and lane 1 placed in two parts. At the
+release the equivalence of the surviving mutant 105 was not proved; the
+later formal proofs (``make mutant-proofs``) cover all four mutants.

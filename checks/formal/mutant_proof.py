@@ -62,12 +62,15 @@ PROOFS = {
                             defines=['TAKEN_DONE']),
     'sr_req_reset': dict(unit='core', mutant='sr_req_reset', register='g_unit.u_stream_out.sr_req',
                          defines=['SR_REQ', 'RESET_MIN=2', 'RESET_DROPS_WRITE_BACK']),
-    'old_read_lemma': dict(unit='core', top='old_read_lemma', engine='abc pdr', timeout=180),
+    'old_read_lemma': dict(unit='core', top='old_read_lemma', mode='bmc', engine='abc bmc3', depth=2,
+                           induction=True, timeout=600),
     'old_read_kind': dict(unit='core', mutant='old_read_kind', register='g_unit.u_ctrl.v_kind',
                           defines=['OLD_READ']),
     'sr_req_short_reset': dict(unit='core', mutant='sr_req_reset', register='g_unit.u_stream_out.sr_req',
                                defines=['SR_REQ', 'RESET_MIN=1', 'RESET_DROPS_WRITE_BACK'], expected='FAIL',
                                depth=3),
+    'old_read_lemma_weak': dict(unit='core', top='old_read_lemma', mode='bmc', engine='abc bmc3', depth=2,
+                                induction=True, timeout=600, defines=['WITHOUT_IDLE_EDGE'], expected='UNKNOWN'),
     'left_one_take': dict(unit='control', mutant='left_one_take', register='g_unit.u_ctrl.left_one',
                           expected='FAIL', mode='bmc', engine='smtbmc yices', depth=7, timeout=900),
 }
@@ -178,14 +181,14 @@ def write_sby(name, work, proof, timeout):
         top = 'mutant_miter'
         files += [str(work / f'{mutated}_mutant.sv'), str(FORMAL / 'mutant_miter.sv'), str(work / 'state_equal.svh')]
     else:
-        defines = []
+        defines = proof.get('defines', [])
         top = proof['top']
         files += [str(FORMAL / f'{top}.sv')]
     options = ' '.join(f'-D {define}' for define in defines)
     sources = ' '.join(Path(file).name for file in files if not file.endswith('.svh'))
     (work / f'{name}.sby').write_text(f"""[options]
 mode {proof.get('mode', 'prove')}
-{'' if proof.get('engine', '').startswith('abc') else f"depth {proof.get('depth', 1)}"}
+{'' if proof.get('engine', '') == 'abc pdr' else f"depth {proof.get('depth', 1)}"}
 timeout {timeout}
 
 [engines]
@@ -227,6 +230,20 @@ def main():
     seconds = time.time() - start
     status_file = work / name / 'status'
     status = status_file.read_text().split()[0] if status_file.exists() else 'ERROR'
+
+    # The lemma's helper assertions make it inductive in one step. The base
+    # case is the bounded run above, and the step is checked on its model with
+    # every assertion merged into one output, so that each is assumed in the
+    # first frame.
+    if proof.get('induction') and status == 'PASS':
+        try:
+            step = subprocess.run(['yosys-abc', '-c', 'read_aiger model/design_aiger.aig; fold; strash; orpos; ind -F 2 -v'],
+                                  cwd=work / name, capture_output=True, text=True, timeout=timeout)
+            (work / 'induction.log').write_text(step.stdout + step.stderr)
+            status = 'PASS' if 'Networks are equivalent' in step.stdout else 'UNKNOWN'
+        except subprocess.TimeoutExpired:
+            status = 'TIMEOUT'
+        seconds = time.time() - start
     failed = re.findall(r'failed assertion \S+ at (\S+)', (work / 'sby.log').read_text())
     detail = f', failed {", ".join(failed)}' if failed else ''
     print(f'{status} {name}: {seconds:.0f} s, expected {expected}{detail}')

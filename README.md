@@ -83,20 +83,25 @@ and that is high whenever the sequencer is idle), `taken_done` inverted
 while idle (it is read only in a pass with `taken_lead` at 4, and a start
 sets `taken_lead` to 3), and old-value reads tagged as y reads (their step
 is 0 and the extra row test fails only for a row at or beyond NY).
-`make mutant-proofs` proves the first three equivalent by induction: the
-control unit, with the stream units for `sr_req`, against a copy that
-carries the mutant, every output and register compared in every cycle
-outside reset.
+`make mutant-proofs` proves all four equivalent by induction: the
+control unit, with the stream units for `sr_req` and the old-value reads,
+against a copy that carries the mutant, every output and register compared
+in every cycle outside reset.
 The proofs assume a reset in the first cycle, scan off, a reset of at least
 two cycles (the interface asks for 40 ns, 56 cycles), and for `sr_req` that
 the update unit raises no write-back request in the cycle after a reset
 cycle, which is a property of that unit, not proved here. Inside a reset the
 `sr_req` mutant makes one extra read of a bank, whose data is never used.
-The fourth mutant is not proved: its miter passes only under a lemma (a
-velocity read of a pass stays below that pass's NY) that the solver leaves
-undecided after 180 s, so `make mutant-proofs` fails on it and is not part
-of the landing checks; `make mutant-proofs-fail` shows the `sr_req` proof
-failing with a reset of one cycle. The core bench (`tests/core`) at LANES = 1, 2 and 3, the
+The fourth miter assumes a lemma of the unit alone (a velocity read of a
+pass stays below that pass's NY), which is proved by one-step induction
+with helper assertions: a count of the passes in flight that matches the
+registers' count, the order of the ring, stress and output planes, and the
+edge at which the sequencer goes idle after the last beat. The lemma needs
+no assumption beyond the reset in the first cycle, because the registers
+themselves refuse a size write while busy. `make mutant-proofs` runs for
+about 9 minutes and is not part of the landing checks, and
+`make mutant-proofs-fail` shows the `sr_req` proof failing with a reset of
+one cycle and the lemma left unproved without the helper on the idle edge. The core bench (`tests/core`) at LANES = 1, 2 and 3, the
 arithmetic, register-port and stream benches, and the must-fail runs of the
 core bench's assertions and of the arithmetic vectors now run in the landing
 checks (`make unit-benches`). They were run by hand before, and the
@@ -149,7 +154,7 @@ taken from `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | everything from a clean checkout, then the sign-off command for both grades (`signoff/ewt_tile.toml`, `signoff/ewt_tile_1g60.toml`) and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars |
 | `make path-classes` | the endpoints under a slack, sorted by path class, for the run records |
 | `make unit-benches` | the arithmetic, register-port, stream and core benches with their must-fail runs |
-| `make mutant-proofs` | formal proofs that the surviving mutants are equivalent; fails while mutant 105 stays undecided |
+| `make mutant-proofs` | formal proofs that the four surviving mutants are equivalent |
 | `.ci/run` | the landing checks: bench, coverage and mutants, the unit, core and stream benches with their must-fail runs (`make unit-benches`), the flow through the ECO with each grade's slack, early constraint checks of both grades, floorplan and scan targets, scan shift and equivalence |
 
 `build/` may be a link to a cache folder. Stages are redone when the
