@@ -74,37 +74,39 @@ are estimates.
 | power | (reported) | 162.65 mW at TT on the workload (sign-off) | 178.46 mW at TT on the workload (sign-off) | run 25, R14, R15 |
 | hand-off views | GDS, LEF, netlist, constraints, SS and FF models | all built by `make views`, with each grade's constraints of both modes; the text views committed in `views/` and equal to the built ones (`rebuilt`) | the same layout and models | run 25, R14, R15, own check |
 
-Known weaknesses: four mutants of the sign-off's mutation test survive,
-and each is taken to be equivalent in function under legal use, so that no
-test at the ports can catch it: `sr_req` in stream out without its reset (a
-reset of the minimum length clears it through the grant), `left_one` forced
-to 1 while the sequencer is idle (it is read only while `left_zero` is low,
-and that is high whenever the sequencer is idle), `taken_done` inverted
-while idle (it is read only in a pass with `taken_lead` at 4, and a start
-sets `taken_lead` to 3), and old-value reads tagged as y reads (their step
-is 0 and the extra row test fails only for a row at or beyond NY).
-`make mutant-proofs` proves all four equivalent by induction: the
-control unit, with the stream units for `sr_req` and the old-value reads,
-against a copy that carries the mutant, every output and register compared
-in every cycle outside reset.
-The proofs assume a reset in the first cycle, scan off, a reset of at least
-two cycles (the interface asks for 40 ns, 56 cycles), and for `sr_req` that
-the update unit raises no write-back request in the cycle after a reset
-cycle, which is a property of that unit, not proved here. Inside a reset the
-`sr_req` mutant makes one extra read of a bank, whose data is never used.
-The fourth miter assumes a lemma of the unit alone (a velocity read of a
-pass stays below that pass's NY), which is proved by one-step induction
-with helper assertions: a count of the passes in flight that matches the
-registers' count, the order of the ring, stress and output planes, and the
-edge at which the sequencer goes idle after the last beat. The lemma needs
-no assumption beyond the reset in the first cycle, because the registers
-themselves refuse a size write while busy. `make mutant-proofs` runs for
-about 9 minutes and is not part of the landing checks, and
-`make mutant-proofs-fail` shows the `sr_req` proof failing with a reset of
-one cycle and the lemma left unproved without the helper on the idle edge. The core bench (`tests/core`) at LANES = 1, 2 and 3, the
-arithmetic, register-port and stream benches, and the must-fail runs of the
-core bench's assertions and of the arithmetic vectors now run in the landing
-checks (`make unit-benches`). They were run by hand before, and the
+Four mutants of the sign-off's mutation test survive, and each is
+equivalent in function under legal use, so that no test at the ports can
+catch it: `sr_req` in stream out without its reset (a reset of the minimum
+length clears it through the grant), `left_one` forced to 1 while the
+sequencer is idle (it is read only while `left_zero` is low, and that is
+high whenever the sequencer is idle), `taken_done` inverted while idle (it
+is read only in a pass with `taken_lead` at 4, and a start sets
+`taken_lead` to 3), and old-value reads tagged as y reads (their step is 0
+and the extra row test fails only for a row at or beyond NY).
+`make mutant-proofs` proves all four equivalent by induction: the control
+unit, with the stream units for `sr_req` and the old-value reads, against a
+copy that carries the mutant, every output and register compared in every
+cycle outside reset. The proofs assume a reset in the first cycle, scan
+off, and a reset of at least two cycles (the interface asks for 40 ns, 56
+cycles). Inside a reset the `sr_req` mutant makes one extra read of a bank,
+whose data is never used. The fourth miter rests on a lemma of the unit
+alone (a velocity read of a pass stays below that pass's NY), proved by
+one-step induction with helper assertions: a count of the passes in flight
+that matches the registers' count, the order of the ring, stress and output
+planes, and the edge at which the sequencer goes idle after the last beat.
+It needs no further assumption, because the registers refuse a size write
+while busy. `make mutant-proofs` takes about 10 minutes and is not part of
+the landing checks, since its solver time-outs could be reached on a loaded
+machine. `make mutant-proofs-fail` shows the `sr_req` proof failing with a
+reset of one cycle, and the lemma left unproved without the helper on the
+idle edge.
+
+Known weaknesses: the `sr_req` proof also assumes that the update unit
+raises no write-back request in the cycle after a reset cycle, a property of
+that unit that is not proved. The core bench (`tests/core`) at LANES = 1, 2
+and 3, the arithmetic, register-port and stream benches, and the must-fail
+runs of the core bench's assertions and of the arithmetic vectors run in the
+landing checks (`make unit-benches`). They were run by hand before, and the
 register-port bench did not build from commit fdcd990 to commit 13c0445,
 unseen for that reason. The bench's check of the index ring release depends
 on pause lengths that suit the present sequencer timing. The 1.60 GHz
