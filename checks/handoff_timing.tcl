@@ -141,4 +141,46 @@ if {[dict size $leakage] != 2} {
 }
 puts [format "  leakage at %s: %.3f mW, standard cells %.3f mW, macros %.3f mW" $corner [dict get $leakage Total] \
   [expr {[dict get $leakage Total] - [dict get $leakage Macro]}] [dict get $leakage Macro]]
+
+# context of the model check. A timing model has no inner pins, so each port delay is counted from
+# the clock pin with the reference register's clock arrival added in, and loses the common path credit.
+if {[info exists ::env(HANDOFF_CONTEXT)] && $::env(HANDOFF_CONTEXT) ne ""} {
+  set context {}
+  set delays {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^current_design } $line]} continue
+    if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} $line -> command value options name rest]} {
+      set pin [get_pins $name]
+      set early [regexp {(^| )-min( |$)} $options]
+      # an input launches on the reference clock, an output captures on it
+      if {$command eq "set_input_delay"} {
+        set value [expr {$value + [get_property $pin [expr {$early ? "arrival_min_rise" : "arrival_max_rise"}]]}]
+      } else {
+        set value [expr {$value - [get_property $pin [expr {$early ? "arrival_max_rise" : "arrival_min_rise"}]]}]
+      }
+      set line [format "%s %.4f %s %s" $command $value $options $rest]
+    }
+    if {[regexp {^set_(input|output)_delay } $line]} { lappend delays $line }
+    lappend context $line
+  }
+  set handle [open $::env(HANDOFF_CONTEXT).sdc w]
+  puts $handle [join $context "\n"]
+  close $handle
+
+  unset_input_delay [all_inputs]
+  unset_output_delay [all_outputs]
+  foreach line $delays { eval $line }
+  set clock_ports [concat {*}[lmap clock [all_clocks] { lmap source [get_property $clock sources] { get_full_name $source } }]]
+  set handle [open $::env(HANDOFF_CONTEXT).ports w]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+      puts $handle [list $name [get_property $port direction] clock clock]
+    } else {
+      puts $handle [list $name [get_property $port direction] [get_property $port slack_max] [get_property $port slack_min]]
+    }
+  }
+  close $handle
+  puts "  model context: [llength $delays] port delays from the clock pins, [file tail $::env(HANDOFF_CONTEXT)].sdc and .ports"
+}
 exit $failed

@@ -111,12 +111,20 @@ check-timing-groups-fail: $(LAYOUT_DEF) $(LAYOUT_SPEF) tests/cases/timing_groups
 # Timing of the hand-off set alone: each mode and corner in a fresh timing session that reads only the
 # hand-off netlist, parasitics and constraints with the kit's and the macros' Liberty, against the
 # flow's final timing of that mode (the final stage's report for func, the views stage's for shift).
+# Then the mode's timing model of that corner, in a top of its own, against the netlist's port slack
+# from that session. The models serve both grades, so each is checked under each grade's constraints.
+# The functional models are left out: rst_n is bounded there by a max-delay exception, which a
+# timing model cannot carry.
 HANDOFF_DIR ?= build/ewt_tile/views
 HANDOFF_REPORTS ?= build/ewt_tile/reports
 HANDOFF_MODES ?= func shift
+HANDOFF_MODEL_MODES ?= shift
 HANDOFF_CORNERS ?= slow fast
 HANDOFF_INPUTS = HANDOFF_NETLIST=$(HANDOFF_DIR)/ewt_tile.v HANDOFF_SPEF=$(HANDOFF_DIR)/ewt_tile.spef DESIGN_NAME=ewt_tile
 handoff_report = $(HANDOFF_REPORTS)/6_final$(call grade_suffix,$(1))$(if $(filter func,$(2)),,_$(2)).rpt
+handoff_library = ewt_tile$(if $(filter func,$(1)),,_$(1))_$(2)
+handoff_model_inputs = DESIGN_NAME=ewt_tile HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_LIBRARY=$(call handoff_library,$(2),$(3)) \
+  HANDOFF_CONTEXT=$(CHECKS_DIR)/handoff_$(1)_$(2)_$(3)
 
 .PHONY: check-handoff check-handoff-fail
 check-handoff check-handoff-fail: CHECK_TOOL = $(TIMING_SESSION)
@@ -124,18 +132,30 @@ check-handoff:
 	@failed=0; \
 	$(foreach grade,$(grade_names),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  ( $(call check_run,handoff_$(grade)_$(mode)_$(corner),$(HANDOFF_INPUTS) HANDOFF_SDC=$(HANDOFF_DIR)/$(grade)_$(mode).sdc \
-	    HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) FLOW_REPORT=$(call handoff_report,$(grade),$(mode)),checks/handoff_timing.tcl) ) || failed=1;))) \
+	    HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) FLOW_REPORT=$(call handoff_report,$(grade),$(mode)) \
+	    $(if $(filter $(mode),$(HANDOFF_MODEL_MODES)),HANDOFF_CONTEXT=$(CHECKS_DIR)/handoff_$(grade)_$(mode)_$(corner)),checks/handoff_timing.tcl) ) || failed=1; \
+	  $(if $(filter $(mode),$(HANDOFF_MODEL_MODES)),\
+	  ( $(call check_run,handoff_model_$(grade)_$(mode)_$(corner),$(call handoff_model_inputs,$(grade),$(mode),$(corner)) \
+	    HANDOFF_MODEL=$(HANDOFF_DIR)/$(call handoff_library,$(mode),$(corner)).lib,checks/handoff_model.tcl) ) || failed=1;)))) \
 	exit $$failed
 
 # The project's own constraints source the sign-off helper and read the mode and the core period from
-# the environment, so as hand-off constraints they must fail; and in each grade's constraints a clock
-# period cut by 64 ps must part the slack from the flow's.
+# the environment, so as hand-off constraints they must fail; in each grade's constraints a clock
+# period cut by 64 ps must part the slack from the flow's; and the functional model at SS, named as
+# the shift model, must part from the netlist's shift-mode port slack.
 HANDOFF_CUT_PS := 64
 check-handoff-fail:
 	@$(call check_must_fail,handoff_not_standalone,$(HANDOFF_INPUTS) HANDOFF_SDC=constraints/ewt_tile.sdc \
 	  HANDOFF_MODE=func HANDOFF_CORNER=slow FLOW_REPORT=$(call handoff_report,ewt_tile,func),checks/handoff_timing.tcl,^FAIL standalone: func constraints ewt_tile.sdc reach outside the hand-off set on 5 lines)
 	@mkdir -p $(CHECKS_DIR)
 	$(foreach grade,$(GRADES),$(call handoff_cut,$(firstword $(subst :, ,$(grade))),$(lastword $(subst :, ,$(grade)))))
+	@$(call check_run,handoff_wrong_mode_shift_slow,$(HANDOFF_INPUTS) HANDOFF_SDC=$(HANDOFF_DIR)/ewt_tile_shift.sdc HANDOFF_MODE=shift \
+	  HANDOFF_CORNER=slow FLOW_REPORT=$(call handoff_report,ewt_tile,shift) HANDOFF_CONTEXT=$(CHECKS_DIR)/handoff_wrong_mode_shift_slow,checks/handoff_timing.tcl)
+	sed 's/^library (ewt_tile_slow) {$$/library (ewt_tile_shift_slow) {/' $(HANDOFF_DIR)/ewt_tile_slow.lib > $(CHECKS_DIR)/handoff_wrong_mode_shift_slow.lib
+	@if cmp -s $(HANDOFF_DIR)/ewt_tile_slow.lib $(CHECKS_DIR)/handoff_wrong_mode_shift_slow.lib; then \
+	  echo "handoff_wrong_mode: no library name found to change"; exit 1; fi
+	@$(call check_must_fail,handoff_model_wrong_mode,$(call handoff_model_inputs,wrong_mode,shift,slow) \
+	  HANDOFF_MODEL=$(CHECKS_DIR)/handoff_wrong_mode_shift_slow.lib,checks/handoff_model.tcl,^FAIL handoff_model_(setup|hold): shift slow)
 
 define handoff_cut
 	sed 's/^create_clock -name clk -period $(2).0000 /create_clock -name clk -period $(shell echo $$(($(2) - $(HANDOFF_CUT_PS)))).0000 /' \

@@ -248,10 +248,10 @@ What the models leave out:
   add 21 ps for setup and 8 ps for hold, and 5% early and late derates on
   cells and nets, the clock network included, so its margins are smaller
   than those above (see Hold on the stream inputs).
-- The views model functional mode at the 1.40 GHz grade's constraints; the
-  arcs do not depend on the period. Shift mode is given by its
-  constraints, ``views/ewt_tile_shift.sdc`` and
-  ``views/ewt_tile_1g60_shift.sdc``, with the netlist and SPEF.
+- The functional models are written at the 1.40 GHz grade's constraints,
+  and the arcs do not depend on the period. In them ``rst_n`` has a setup
+  arc to ``clk``, while the constraints bound it by a maximum delay of one
+  core period, which a model cannot carry.
 - The models were written from constraints without the driving cells, so
   that the top level's own drivers set the input slews.
 
@@ -364,12 +364,24 @@ Views
 ``make views`` builds the hand-off set in ``build/ewt_tile/views``: the
 GDS, the LEF abstract, the final netlist, the SPEF, the SDC of each mode
 (``ewt_tile_func.sdc``, ``ewt_tile_shift.sdc``), and Liberty timing models
-at SS (``ewt_tile_slow.lib``) and FF (``ewt_tile_fast.lib``). Each model is
-written in a session with only its own corner loaded. The text views (LEF,
-Liberty, netlist, both SDCs) are also committed in ``views/``, each headed
-by a line that names ``make views``, and sign-off compares them with the
-ones just built. The release record gives the sizes and SHA-256 sums of
-the GDS and SPEF, which stay built.
+of each mode at SS and FF:
+
+======  ============================  ============================
+mode    SS                            FF
+======  ============================  ============================
+func    ``ewt_tile_slow.lib``         ``ewt_tile_fast.lib``
+shift   ``ewt_tile_shift_slow.lib``   ``ewt_tile_shift_fast.lib``
+======  ============================  ============================
+
+Each model's library has the name of its file, and its cell is
+``ewt_tile``. Each is written in a session with only its own corner
+loaded, from its mode's constraints without the driving cells. Shift mode
+clocks both clocks at 10 ns at either grade, so the shift models serve
+both grades; written from the 1.60 GHz grade's shift constraints they come
+out the same. The text views (LEF, Liberty, netlist, both SDCs) are also
+committed in ``views/``, each headed by a line that names ``make views``,
+and sign-off compares them with the ones just built. The release record
+gives the sizes and SHA-256 sums of the GDS and SPEF, which stay built.
 
 Each mode's SDC stands alone: it sources no file, reads no environment
 variable, and names the driving cell without a library, so that it loads at
@@ -391,3 +403,9 @@ These are the flow's figures, with the flow's extraction of the routed
 metal for both corners. Sign-off extracts the routed metal itself, also
 with one set of rules for both corners, and its own timer gives +11.6 ps
 setup at SS and +3.8 ps hold at FF (R10, R11).
+
+In the same session the check counts each port delay from the clock pin,
+with the reference register's clock arrival added in, since a model has
+no inner pins. Each shift model, placed alone in a top under these
+constraints of each grade, then gives every port the setup and hold slack
+of the netlist within 1 ps (0.85 ps at most).

@@ -64,12 +64,13 @@ set corner $::env(VIEW_CORNER)
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
 
 if {$corner ne ""} {
-  # a timing model of functional mode, with this corner's libraries alone
+  # a timing model of one mode, functional unless named, with this corner's libraries alone
+  set view [join [concat $mode $corner] _]
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
   read_spef $results/6_final.spef
-  write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner $results/6_final_$corner.lib
+  write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$view $results/6_final_$view.lib
 } elseif {$mode ne ""} {
   # the constraints of another mode for each speed grade, written with that mode's final timing
   set ::env(SDC_MODE) $mode

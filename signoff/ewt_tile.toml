@@ -26,7 +26,8 @@ build = '''sed -i '1a source constraints/ewt_tile.sdc' build/ewt_tile/views/ewt_
 command = "make check-handoff"
 says = "FAIL standalone: func constraints ewt_tile_func.sdc reach outside the hand-off set"
 needs = ["build/ewt_tile/views/ewt_tile.v", "build/ewt_tile/views/ewt_tile.spef", "build/ewt_tile/views/ewt_tile_func.sdc",
-         "build/ewt_tile/views/ewt_tile_shift.sdc", "build/ewt_tile/reports/6_final.rpt", "build/ewt_tile/reports/6_final_shift.rpt"]
+         "build/ewt_tile/views/ewt_tile_shift.sdc", "build/ewt_tile/reports/6_final.rpt", "build/ewt_tile/reports/6_final_shift.rpt",
+         "build/ewt_tile/views/ewt_tile_shift_slow.lib", "build/ewt_tile/views/ewt_tile_shift_fast.lib"]
 
 [[fault]]
 name = "open_scan_input"

@@ -28,7 +28,8 @@ says = "FAIL standalone: func constraints ewt_tile_1g60_func.sdc reach outside t
 needs = ["build/ewt_tile/views/ewt_tile.v", "build/ewt_tile/views/ewt_tile.spef", "build/ewt_tile/views/ewt_tile_1g60_func.sdc",
          "build/ewt_tile/views/ewt_tile_1g60_shift.sdc", "build/ewt_tile/reports/6_final_1g60.rpt",
          "build/ewt_tile/reports/6_final_1g60_shift.rpt", "build/ewt_tile/views/ewt_tile_func.sdc",
-         "build/ewt_tile/views/ewt_tile_shift.sdc", "build/ewt_tile/reports/6_final.rpt", "build/ewt_tile/reports/6_final_shift.rpt"]
+         "build/ewt_tile/views/ewt_tile_shift.sdc", "build/ewt_tile/reports/6_final.rpt", "build/ewt_tile/reports/6_final_shift.rpt",
+         "build/ewt_tile/views/ewt_tile_shift_slow.lib", "build/ewt_tile/views/ewt_tile_shift_fast.lib"]
 
 # this grade's design file and constraints, by mode
 [[rebuilt]]

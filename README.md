@@ -123,8 +123,9 @@ random cycles; the landing checks prove the final netlist equal to the RTL
 with the equivalence tool. LANES = 3 runs at about 89% of its ideal rate.
 The LEF's SIZE is the bounding square, since the kit's technology LEF has
 no OVERLAP layer, so only the obstructions, cut to the L, tell a top-level
-tool that the notch is free. The Liberty models are of functional mode
-only. The DRC deck judges a sample of windows, not the whole die.
+tool that the notch is free. The functional Liberty models give `rst_n` a
+setup arc, not the constraints' maximum delay. The DRC deck judges a
+sample of windows, not the whole die.
 
 ## RTL freeze
 
@@ -149,9 +150,9 @@ taken from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make synth` ... `make eco` | each layout stage, saved as a database and DEF under `build/ewt_tile/results`; the layout is built at 0.625 ns |
 | `make final` | merged GDS |
-| `make views` | hand-off views in `build/ewt_tile/views`: GDS, LEF, Liberty SS and FF, netlist, SPEF, and the SDC of each grade and mode |
+| `make views` | hand-off views in `build/ewt_tile/views`: GDS, LEF, Liberty SS and FF of each mode, netlist, SPEF, and the SDC of each grade and mode |
 | `make update-views` | copies the built text views into `views/` |
-| `make check-handoff` | times the hand-off set alone, each mode and corner in a fresh session, against the flow's final timing |
+| `make check-handoff` | times the hand-off set alone, each mode and corner in a fresh session, against the flow's final timing, and each shift model against the netlist's port slack |
 | `make picture` | the floorplan picture `runs/layout.png` from the final DEF |
 | `make signoff` | everything from a clean checkout, then the sign-off command for both grades (`signoff/ewt_tile.toml`, `signoff/ewt_tile_1g60.toml`) and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars |
 | `make path-classes` | the endpoints under a slack, sorted by path class, for the run records |
