@@ -3,6 +3,12 @@ design = "design.json"
 
 # The specification's grade, 1.40 GHz. The faster grade times the same layout in ewt_tile_1g60.toml.
 
+# streaming window, the first plane-out beat plus a period to the last minus a period (make stream-activity at 0.714 ns)
+[power]
+workload = "test=workload"
+from_ns = 33441.261
+to_ns = 61647.117
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ewt_tile.sdc"]

@@ -6,6 +6,12 @@ name = "ewt_tile-1g60"
 # this clock.
 design = "designs/ewt_tile_1g60.json"
 
+# streaming window, the first plane-out beat plus a period to the last minus a period (make stream-activity at 0.625 ns)
+[power]
+workload = "test=workload"
+from_ns = 32765.779
+to_ns = 57488.397
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ewt_tile.sdc"]
