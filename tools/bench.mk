@@ -35,3 +35,30 @@ bench-lanes: $(RTL_FILES) tb/ewt_tile_tb.sv
 	done; \
 	if [ $$failed -ne 0 ]; then echo "bench-lanes: FAIL"; exit 1; fi; \
 	echo "bench-lanes: PASS"
+
+# streaming window of the workload at each grade's period, with macro access and register load rates;
+# unknowns start as random values of seed 1, as in the power check's activity run
+STREAM_ACTIVITY_DIR ?= build/stream_activity
+STREAM_PERIODS ?= $(foreach grade,$(GRADES),0.$(lastword $(subst :, ,$(grade))))
+STREAM_TEST ?= workload
+STREAM_ACTIVITY_SOURCES := $(BENCH_MACRO_MODELS) $(RTL_FILES) tb/ewt_tile_tb.sv tests/activity/stream_activity.sv
+
+.PHONY: stream-activity
+stream-activity: $(STREAM_ACTIVITY_SOURCES)
+	@mkdir -p $(STREAM_ACTIVITY_DIR)
+	@printf '%s\n' $(abspath $(STREAM_ACTIVITY_SOURCES)) > $(STREAM_ACTIVITY_DIR)/files.f
+	@failed=0; \
+	for period in $(STREAM_PERIODS); do \
+	  log=$(STREAM_ACTIVITY_DIR)/$(STREAM_TEST)_$$period.log; \
+	  poppy sim -f $(STREAM_ACTIVITY_DIR)/files.f --top ewt_tile_tb --top stream_activity --timescale 1ns/1ps \
+	    --two-state=random:1 --two-state-module ewt_tile --threads 1 --build-threads 4 \
+	    +test=$(STREAM_TEST) +period_ns=$$period > $$log 2>&1; \
+	  status=$$?; \
+	  echo "stream activity, test $(STREAM_TEST), period $$period ns, log $$log"; \
+	  sed -n '/^period_ns /,$$p' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^STREAM ACTIVITY DONE' $$log; then \
+	    grep -m 3 'ERROR\|BENCH FAIL\|STREAM ACTIVITY FAIL' $$log; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "stream-activity: FAIL"; exit 1; fi; \
+	echo "stream-activity: PASS"
