@@ -417,14 +417,23 @@ module ewt_tile #(
   // write data copies by each bank row
   logic [1:0][127:0] core_copy;
   logic [1:0][127:0] stream_copy;
+  logic [1:0]        core_write;
+  logic [1:0]        stream_write;
+
+  assign core_write[1] = wb_gnt & (wb_slot[2:0] >= 3'(NORTH_FIRST));
+  assign core_write[0] = wb_gnt & (wb_slot[2:0] < 3'(NORTH_FIRST));
+  assign stream_write[1] = sw_gnt & (sw_slot[2:0] >= 3'(NORTH_FIRST));
+  assign stream_write[0] = sw_gnt & (sw_slot[2:0] < 3'(NORTH_FIRST));
 
   for (genvar row = 0; row < 2; row++) begin : g_row
     write_row u_row (
-      .clk         (bank_clk[row + 1]),
-      .core_data   (wb_data),
-      .stream_data (sw_data),
-      .core_copy   (core_copy[row]),
-      .stream_copy (stream_copy[row])
+      .clk          (bank_clk[row + 1]),
+      .core_write   (core_write[row]),
+      .stream_write (stream_write[row]),
+      .core_data    (wb_data),
+      .stream_data  (sw_data),
+      .core_copy    (core_copy[row]),
+      .stream_copy  (stream_copy[row])
     );
   end
 
@@ -436,6 +445,7 @@ module ewt_tile #(
     window_bank u_bank (
       .clk          (bank_clk[GROUP]),
       .rst          (rst),
+      .scan_en      (scan_en),
       .ce           (bank_ce[bank]),
       .we           (bank_we[bank]),
       .address      (bank_address[bank]),
@@ -500,6 +510,7 @@ module ewt_tile #(
     .clk                    (update_clk),
     .table_clk              (table_clk),
     .rst                    (rst),
+    .scan_en                (scan_en),
     .result_valid           (result_valid),
     .result_tag             (result_tag),
     .result_value           (result_value),

@@ -1,5 +1,6 @@
 module sram_256x64 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -7,8 +8,19 @@ module sram_256x64 (
   output logic [63:0]  rdata
 );
 
-  fakeram_256x64 macro (
+  // clk comes through the group's freeze gate, so this gate takes the chip
+  // enable alone
+  logic macro_clk;
+
+  clock_gate u_macro_gate (
     .clk     (clk),
+    .en      (ce),
+    .test_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram_256x64 macro (
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -1,5 +1,6 @@
 module sram_64x256 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -7,8 +8,19 @@ module sram_64x256 (
   output logic [255:0] rdata
 );
 
-  fakeram7_64x256 macro (
+  // clk comes through the group's freeze gate, so this gate takes the chip
+  // enable alone
+  logic macro_clk;
+
+  clock_gate u_macro_gate (
     .clk     (clk),
+    .en      (ce),
+    .test_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram7_64x256 macro (
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -5,6 +5,7 @@ module update_unit #(
   input  logic                         clk,
   input  logic                         table_clk,
   input  logic                         rst,
+  input  logic                         scan_en,
   input  logic [LANES-1:0]             result_valid,
   input  logic [LANES-1:0][TAG_W-1:0]  result_tag,
   input  logic [LANES-1:0][31:0]       result_value,
@@ -118,12 +119,13 @@ module update_unit #(
   end
 
   sram_256x64 u_index (
-    .clk   (clk),
-    .ce    (index_ce),
-    .we    (index_we),
-    .addr  (index_address),
-    .wdata ({16'd0, iw_data}),
-    .rdata (index_read)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (index_ce),
+    .we      (index_we),
+    .addr    (index_address),
+    .wdata   ({16'd0, iw_data}),
+    .rdata   (index_read)
   );
 
   logic [7:0][5:0] velocity_index;
@@ -174,12 +176,13 @@ module update_unit #(
   end
 
   sram_64x256 u_table (
-    .clk   (table_clk),
-    .ce    (table_ce),
-    .we    (table_we),
-    .addr  (table_address),
-    .wdata ({64'd0, mat_wdata}),
-    .rdata (table_read)
+    .clk     (table_clk),
+    .scan_en (scan_en),
+    .ce      (table_ce),
+    .we      (table_we),
+    .addr    (table_address),
+    .wdata   ({64'd0, mat_wdata}),
+    .rdata   (table_read)
   );
 
   // coefficients of the cells of this group: bx, by, bz for velocity, C11 to C66 for stress

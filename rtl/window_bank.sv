@@ -1,6 +1,7 @@
 module window_bank (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic [1:0]         ce,
   input  logic [1:0]         we,
   input  logic [1:0][7:0]    address,
@@ -39,6 +40,7 @@ module window_bank (
   logic zero_q;
   logic macro_qq;
   logic zero_qq;
+  logic load_qq;
 
   always_ff @(posedge clk) begin
     macro_q <= read_macro;
@@ -47,26 +49,34 @@ module window_bank (
     zero_qq <= zero_q;
   end
 
+  // a zero tap has no chip enable but must still load zeros
+  always_ff @(posedge clk) begin
+    load_qq <= |(ce_q & ~we_q) | zero_q;
+  end
+
   // macros
   logic [1:0][127:0] read_data;
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
     sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (ce_q[m]),
-      .we    (we_q[m]),
-      .addr  (address_q[m]),
-      .wdata (stream_q ? stream_data : core_data),
-      .rdata (read_data[m])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (ce_q[m]),
+      .we      (we_q[m]),
+      .addr    (address_q[m]),
+      .wdata   (stream_q ? stream_data : core_data),
+      .rdata   (read_data[m])
     );
   end
 
   // bank mux and capture
   always_ff @(posedge clk) begin
-    if (zero_qq) begin
-      capture <= '0;
-    end else begin
-      capture <= read_data[macro_qq];
+    if (load_qq) begin
+      if (zero_qq) begin
+        capture <= '0;
+      end else begin
+        capture <= read_data[macro_qq];
+      end
     end
   end
 

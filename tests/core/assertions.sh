@@ -38,4 +38,8 @@ check old_reload tile_ctrl.sv "(frame_cycle == consume_delay - 8'd3)" "(frame_cy
   "reloaded during its drain" workload "+seed=1"
 check index_data update_unit.sv "    iw_data_q <= iw_data;" "    iw_data_q <= ~iw_data;" \
   "index write data changed"
+check window_gate_open sram_256x128.sv "    .en      (ce)," "    .en      (1'b1)," "MACRO CLOCK WRONG"
+check table_gate_open sram_64x256.sv "    .en      (ce)," "    .en      (1'b1)," "MACRO CLOCK WRONG" smallest_one
+check bank_unfrozen ewt_tile.sv "      .clk          (bank_clk[GROUP])," "      .clk          (clk)," \
+  "MACRO CLOCK WRONG" freeze
 exit $status

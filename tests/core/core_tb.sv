@@ -159,10 +159,12 @@ module core_tb;
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_shadow
+    localparam int GROUP = (b >= 5) ? 2 : ((b >= 2) ? 1 : 0);
+
     always @(posedge clk) begin
       if (cycle > 4 && !dut.rst) begin
         for (int m = 0; m < 2; m++) begin
-          if (dut.freeze_bank[b / 2] && dut.g_bank[b].u_bank.ce_q[m]) begin
+          if (dut.freeze_bank[GROUP] && dut.g_bank[b].u_bank.ce_q[m]) begin
             int slot;
             int a;
             slot = 8 * m + b;
@@ -179,6 +181,63 @@ module core_tb;
           end
         end
       end
+    end
+  end
+
+  // macro clock pins: an edge exactly when the chip enable is high and the
+  // group's gate is open, counted at the pins and compared in the low phase
+  localparam int MACROS = 18;
+
+  wire [MACROS-1:0] macro_pin;
+  wire [MACROS-1:0] macro_ce;
+  wire [MACROS-1:0] macro_open;
+
+  for (genvar b = 0; b < 8; b++) begin : g_macro_clock
+    localparam int GROUP = (b >= 5) ? 2 : ((b >= 2) ? 1 : 0);
+
+    for (genvar m = 0; m < 2; m++) begin : g_pin
+      assign macro_pin[2 * b + m] = dut.g_bank[b].u_bank.g_macro[m].u_sram.macro.clk;
+      assign macro_ce[2 * b + m] = dut.g_bank[b].u_bank.g_macro[m].u_sram.macro.ce_in;
+      assign macro_open[2 * b + m] = dut.freeze_bank[GROUP] | dut.rst;
+    end
+  end
+
+  assign macro_pin[16] = dut.u_update.u_index.macro.clk;
+  assign macro_ce[16] = dut.u_update.u_index.macro.ce_in;
+  assign macro_open[16] = dut.freeze_update | dut.rst;
+  assign macro_pin[17] = dut.u_update.u_table.macro.clk;
+  assign macro_ce[17] = dut.u_update.u_table.macro.ce_in;
+  assign macro_open[17] = dut.freeze_table | dut.rst;
+
+  int macro_edges [MACROS];
+  logic [MACROS-1:0] edge_due = '0;
+  logic [MACROS-1:0] edge_ce = '0;
+  logic [MACROS-1:0] edge_open = '0;
+  int clock_errors = 0;
+
+  for (genvar n = 0; n < MACROS; n++) begin : g_edge_count
+    always @(posedge macro_pin[n]) begin
+      macro_edges[n] = macro_edges[n] + 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    edge_ce = macro_ce;
+    edge_open = macro_open;
+    edge_due = macro_ce & macro_open;
+  end
+
+  always @(negedge clk) begin
+    for (int n = 0; n < MACROS; n++) begin
+      if (cycle > 4 && macro_edges[n] != int'(edge_due[n])) begin
+        clock_errors++;
+        errors++;
+        if (clock_errors <= 10) begin
+          $display("MACRO CLOCK WRONG at %0d: macro %0d saw %0d edges, chip enable %b, group gate open %b",
+                   cycle, n, macro_edges[n], edge_ce[n], edge_open[n]);
+        end
+      end
+      macro_edges[n] = 0;
     end
   end
 

@@ -24,6 +24,7 @@ module tb_wrappers;
   endtask
 
   // memories
+  logic         scan_en = 1'b0;
   logic         ce = 1'b0;
   logic         we = 1'b0;
   logic [7:0]   addr = '0;
@@ -33,30 +34,33 @@ module tb_wrappers;
   logic [255:0] table_rdata;
 
   sram_256x128 window (
-    .clk   (clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (addr),
-    .wdata (wdata[127:0]),
-    .rdata (window_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ce),
+    .we      (we),
+    .addr    (addr),
+    .wdata   (wdata[127:0]),
+    .rdata   (window_rdata)
   );
 
   sram_256x64 index (
-    .clk   (clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (addr),
-    .wdata (wdata[63:0]),
-    .rdata (index_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ce),
+    .we      (we),
+    .addr    (addr),
+    .wdata   (wdata[63:0]),
+    .rdata   (index_rdata)
   );
 
   sram_64x256 material (
-    .clk   (clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (addr[5:0]),
-    .wdata (wdata),
-    .rdata (table_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ce),
+    .we      (we),
+    .addr    (addr[5:0]),
+    .wdata   (wdata),
+    .rdata   (table_rdata)
   );
 
   task automatic cycle(input logic enable, input logic write, input logic [7:0] address, input logic [255:0] data);
@@ -113,8 +117,18 @@ module tb_wrappers;
     expect_equal("table second word", table_rdata, pattern(3));
     expect_equal("window second word", 256'(window_rdata), 256'(pattern(3)) & {128'd0, {128{1'b1}}});
 
-    // read data is unknown after an edge without ce
+    // the macro gate passes no edge without ce, so the read data stays
     cycle(1'b0, 1'b1, 8'd5, pattern(4));
+    expect_equal("window word over a cycle without ce", 256'(window_rdata), 256'(pattern(3)) & {128'd0, {128{1'b1}}});
+    expect_equal("index word over a cycle without ce", 256'(index_rdata), 256'(pattern(3)) & {192'd0, {64{1'b1}}});
+    expect_equal("table word over a cycle without ce", table_rdata, pattern(3));
+    cycle(1'b1, 1'b0, 8'd5, '0);
+    expect_equal("word after a write without ce", table_rdata, pattern(2));
+
+    // scan enable opens the macro gate, and the model's read data is unknown after an edge without ce
+    scan_en = 1'b1;
+    cycle(1'b0, 1'b1, 8'd5, pattern(4));
+    scan_en = 1'b0;
     if (four_state) begin
       checks++;
       if (!$isunknown(window_rdata) || !$isunknown(table_rdata)) begin
@@ -123,7 +137,7 @@ module tb_wrappers;
       end
     end
     cycle(1'b1, 1'b0, 8'd5, '0);
-    expect_equal("word after a write without ce", table_rdata, pattern(2));
+    expect_equal("word after a scan edge without ce", table_rdata, pattern(2));
 
     // clock gate passes whole pulses only
     @(negedge clk);
