@@ -1,6 +1,7 @@
 // binary32 + binary32, round to nearest even, LATENCY 3
 module fp_add32 #(
-  parameter int TAG_W = 1
+  parameter int TAG_W = 1,
+  parameter bit LOAD_ON_VALID = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -14,6 +15,15 @@ module fp_add32 #(
 );
 
   localparam int LATENCY = 3;
+
+  // stage loads
+  // With LOAD_ON_VALID a stage loads only when a valid item enters it, and an
+  // idle stage holds its old contents, because they are read only with the
+  // valid of their item.
+  logic [LATENCY-1:0] valid_pipe;
+  logic [LATENCY-1:0] load;
+
+  assign load = LOAD_ON_VALID ? {valid_pipe[LATENCY-2:0], in_valid} : '1;
 
   // Subnormal operands are taken as don't-care and results are assumed to stay
   // in the normal range, because the arithmetic of the tile never produces
@@ -57,15 +67,17 @@ module fp_add32 #(
   logic        s1_inf_sign;
 
   always_ff @(posedge clk) begin
-    s1_sign <= larger[31];
-    s1_exp <= larger[30:23];
-    s1_larger <= {larger[30:23] != 8'd0, larger[22:0]};
-    s1_smaller <= {smaller[30:23] != 8'd0, smaller[22:0]};
-    s1_shift <= (distance > 8'd27) ? 5'd27 : distance[4:0];
-    s1_subtract <= a[31] ^ b[31];
-    s1_nan <= a_nan || b_nan || (a_inf && b_inf && (a[31] ^ b[31]));
-    s1_inf <= a_inf || b_inf;
-    s1_inf_sign <= a_inf ? a[31] : b[31];
+    if (load[0]) begin
+      s1_sign <= larger[31];
+      s1_exp <= larger[30:23];
+      s1_larger <= {larger[30:23] != 8'd0, larger[22:0]};
+      s1_smaller <= {smaller[30:23] != 8'd0, smaller[22:0]};
+      s1_shift <= (distance > 8'd27) ? 5'd27 : distance[4:0];
+      s1_subtract <= a[31] ^ b[31];
+      s1_nan <= a_nan || b_nan || (a_inf && b_inf && (a[31] ^ b[31]));
+      s1_inf <= a_inf || b_inf;
+      s1_inf_sign <= a_inf ? a[31] : b[31];
+    end
   end
 
   // align the smaller significand, three extra bits with sticky at the bottom
@@ -91,13 +103,15 @@ module fp_add32 #(
   logic        s2_inf_sign;
 
   always_ff @(posedge clk) begin
-    s2_sign <= s1_sign;
-    s2_exp <= s1_exp;
-    total <= sum;
-    s2_subtract <= s1_subtract;
-    s2_nan <= s1_nan;
-    s2_inf <= s1_inf;
-    s2_inf_sign <= s1_inf_sign;
+    if (load[1]) begin
+      s2_sign <= s1_sign;
+      s2_exp <= s1_exp;
+      total <= sum;
+      s2_subtract <= s1_subtract;
+      s2_nan <= s1_nan;
+      s2_inf <= s1_inf;
+      s2_inf_sign <= s1_inf_sign;
+    end
   end
 
   // far path: shift by at most two, then round
@@ -166,11 +180,12 @@ module fp_add32 #(
   end
 
   always_ff @(posedge clk) begin
-    result <= packed_result;
+    if (load[2]) begin
+      result <= packed_result;
+    end
   end
 
   // valid and tag
-  logic [LATENCY-1:0] valid_pipe;
   logic [TAG_W-1:0]   tag_pipe [LATENCY];
 
   always_ff @(posedge clk) begin
@@ -185,9 +200,13 @@ module fp_add32 #(
   end
 
   always_ff @(posedge clk) begin
-    tag_pipe[0] <= in_tag;
+    if (load[0]) begin
+      tag_pipe[0] <= in_tag;
+    end
     for (int i = 1; i < LATENCY; i++) begin
-      tag_pipe[i] <= tag_pipe[i-1];
+      if (load[i]) begin
+        tag_pipe[i] <= tag_pipe[i-1];
+      end
     end
   end
 

@@ -1,6 +1,7 @@
 // binary16 x binary32, round to nearest even, LATENCY 3
 module fp_mul16x32 #(
-  parameter int TAG_W = 1
+  parameter int TAG_W = 1,
+  parameter bit LOAD_ON_VALID = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -14,6 +15,15 @@ module fp_mul16x32 #(
 );
 
   localparam int LATENCY = 3;
+
+  // stage loads
+  // With LOAD_ON_VALID a stage loads only when a valid item enters it, and an
+  // idle stage holds its old contents, because they are read only with the
+  // valid of their item.
+  logic [LATENCY-1:0] valid_pipe;
+  logic [LATENCY-1:0] load;
+
+  assign load = LOAD_ON_VALID ? {valid_pipe[LATENCY-2:0], in_valid} : '1;
 
   // A subnormal binary32 operand is taken as don't-care and the product is
   // assumed to stay in the normal range, because the arithmetic of the tile
@@ -61,13 +71,15 @@ module fp_mul16x32 #(
   logic        s1_nan;
 
   always_ff @(posedge clk) begin
-    s1_a_sig <= a_sig << a_zeros;
-    s1_b_frac <= b[22:0];
-    s1_exp <= {4'd0, a_scale} + {1'b0, b[30:23]} - {5'd0, a_zeros};
-    s1_sign <= a[15] ^ b[31];
-    s1_zero <= a_zero || b_zero;
-    s1_inf <= a_inf || b_inf;
-    s1_nan <= a_nan || b_nan || (a_inf && b_zero) || (a_zero && b_inf);
+    if (load[0]) begin
+      s1_a_sig <= a_sig << a_zeros;
+      s1_b_frac <= b[22:0];
+      s1_exp <= {4'd0, a_scale} + {1'b0, b[30:23]} - {5'd0, a_zeros};
+      s1_sign <= a[15] ^ b[31];
+      s1_zero <= a_zero || b_zero;
+      s1_inf <= a_inf || b_inf;
+      s1_nan <= a_nan || b_nan || (a_inf && b_zero) || (a_zero && b_inf);
+    end
   end
 
   // stage 2: two partial products, so that no stage holds the whole multiplier
@@ -80,13 +92,15 @@ module fp_mul16x32 #(
   logic        s2_nan;
 
   always_ff @(posedge clk) begin
-    product_high <= s1_a_sig * {1'b1, s1_b_frac[22:12]};
-    product_low <= s1_a_sig * s1_b_frac[11:0];
-    s2_exp <= s1_exp;
-    s2_sign <= s1_sign;
-    s2_zero <= s1_zero;
-    s2_inf <= s1_inf;
-    s2_nan <= s1_nan;
+    if (load[1]) begin
+      product_high <= s1_a_sig * {1'b1, s1_b_frac[22:12]};
+      product_low <= s1_a_sig * s1_b_frac[11:0];
+      s2_exp <= s1_exp;
+      s2_sign <= s1_sign;
+      s2_zero <= s1_zero;
+      s2_inf <= s1_inf;
+      s2_nan <= s1_nan;
+    end
   end
 
   // full product, its low twelve bits are those of the low part
@@ -134,11 +148,12 @@ module fp_mul16x32 #(
   end
 
   always_ff @(posedge clk) begin
-    result <= packed_result;
+    if (load[2]) begin
+      result <= packed_result;
+    end
   end
 
   // valid and tag
-  logic [LATENCY-1:0] valid_pipe;
   logic [TAG_W-1:0]   tag_pipe [LATENCY];
 
   always_ff @(posedge clk) begin
@@ -153,9 +168,13 @@ module fp_mul16x32 #(
   end
 
   always_ff @(posedge clk) begin
-    tag_pipe[0] <= in_tag;
+    if (load[0]) begin
+      tag_pipe[0] <= in_tag;
+    end
     for (int i = 1; i < LATENCY; i++) begin
-      tag_pipe[i] <= tag_pipe[i-1];
+      if (load[i]) begin
+        tag_pipe[i] <= tag_pipe[i-1];
+      end
     end
   end
 

@@ -1,6 +1,7 @@
 // binary32 to binary16, round to nearest even, LATENCY 1
 module fp_round16 #(
-  parameter int TAG_W = 1
+  parameter int TAG_W = 1,
+  parameter bit LOAD_ON_VALID = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -13,6 +14,12 @@ module fp_round16 #(
 );
 
   localparam int LATENCY = 1;
+
+  // With LOAD_ON_VALID the stage loads only when a valid item enters it, and
+  // holds while idle, because its contents are read only with the valid.
+  logic load;
+
+  assign load = LOAD_ON_VALID ? in_valid : 1'b1;
 
   // operand fields
   logic       sign;
@@ -63,12 +70,14 @@ module fp_round16 #(
 
   // pack
   always_ff @(posedge clk) begin
-    if (is_nan) begin
-      result <= 16'h7E00;
-    end else if (is_inf || overflow) begin
-      result <= {sign, 15'h7C00};
-    end else begin
-      result <= {sign, rounded};
+    if (load) begin
+      if (is_nan) begin
+        result <= 16'h7E00;
+      end else if (is_inf || overflow) begin
+        result <= {sign, 15'h7C00};
+      end else begin
+        result <= {sign, rounded};
+      end
     end
   end
 
@@ -88,7 +97,9 @@ module fp_round16 #(
   end
 
   always_ff @(posedge clk) begin
-    tag_pipe[0] <= in_tag;
+    if (load) begin
+      tag_pipe[0] <= in_tag;
+    end
     for (int i = 1; i < LATENCY; i++) begin
       tag_pipe[i] <= tag_pipe[i-1];
     end

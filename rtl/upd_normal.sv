@@ -23,8 +23,8 @@ module upd_normal #(
   /* verilator lint_on UNUSEDPARAM */
 
   // Operands that are needed later travel in the tags of the units. The
-  // second and third products carry a dummy tag, and their unread valid and
-  // tag registers are removed by synthesis.
+  // second and third products carry a dummy tag, which synthesis removes, and
+  // their valids serve only as load enables.
 
   // stiffness products
   logic [31:0]          product_1;
@@ -38,7 +38,7 @@ module upd_normal #(
   logic [3:2]           product_spare_tag;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  fp_mul16x32 #(.TAG_W(TAG_W + 16)) u_mul_1 (
+  fp_mul16x32 #(.TAG_W(TAG_W + 16), .LOAD_ON_VALID(1'b1)) u_mul_1 (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (in_valid),
@@ -50,7 +50,7 @@ module upd_normal #(
     .result    (product_1)
   );
 
-  fp_mul16x32 #(.TAG_W(1)) u_mul_2 (
+  fp_mul16x32 #(.TAG_W(1), .LOAD_ON_VALID(1'b1)) u_mul_2 (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (in_valid),
@@ -62,7 +62,7 @@ module upd_normal #(
     .result    (product_2)
   );
 
-  fp_mul16x32 #(.TAG_W(1)) u_mul_3 (
+  fp_mul16x32 #(.TAG_W(1), .LOAD_ON_VALID(1'b1)) u_mul_3 (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (in_valid),
@@ -79,7 +79,7 @@ module upd_normal #(
   logic                 sum_12_valid;
   logic [TAG_W+47:0]    sum_12_tag;
 
-  fp_add32 #(.TAG_W(TAG_W + 48)) u_add_12 (
+  fp_add32 #(.TAG_W(TAG_W + 48), .LOAD_ON_VALID(1'b1)) u_add_12 (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (product_valid),
@@ -102,7 +102,7 @@ module upd_normal #(
     .result (s_wide)
   );
 
-  fp_add32 #(.TAG_W(TAG_W + 32)) u_add_123 (
+  fp_add32 #(.TAG_W(TAG_W + 32), .LOAD_ON_VALID(1'b1)) u_add_123 (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (sum_12_valid),
@@ -119,7 +119,7 @@ module upd_normal #(
   logic                 next_valid;
   logic [TAG_W-1:0]     next_tag;
 
-  fp_add32 #(.TAG_W(TAG_W)) u_add_s (
+  fp_add32 #(.TAG_W(TAG_W), .LOAD_ON_VALID(1'b1)) u_add_s (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (strain_valid),
@@ -132,7 +132,7 @@ module upd_normal #(
   );
 
   // round to binary16
-  fp_round16 #(.TAG_W(TAG_W)) u_round (
+  fp_round16 #(.TAG_W(TAG_W), .LOAD_ON_VALID(1'b1)) u_round (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (next_valid),

@@ -26,7 +26,7 @@ module upd_shear #(
   logic                 sum_pq_valid;
   logic [TAG_W+31:0]    sum_pq_tag;
 
-  fp_add32 #(.TAG_W(TAG_W + 32)) u_add_pq (
+  fp_add32 #(.TAG_W(TAG_W + 32), .LOAD_ON_VALID(1'b1)) u_add_pq (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (in_valid),
@@ -49,7 +49,7 @@ module upd_shear #(
     .result (s_wide)
   );
 
-  fp_mul16x32 #(.TAG_W(TAG_W + 32)) u_mul_c (
+  fp_mul16x32 #(.TAG_W(TAG_W + 32), .LOAD_ON_VALID(1'b1)) u_mul_c (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (sum_pq_valid),
@@ -66,7 +66,7 @@ module upd_shear #(
   logic                 next_valid;
   logic [TAG_W-1:0]     next_tag;
 
-  fp_add32 #(.TAG_W(TAG_W)) u_add_s (
+  fp_add32 #(.TAG_W(TAG_W), .LOAD_ON_VALID(1'b1)) u_add_s (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (scaled_valid),
@@ -79,7 +79,7 @@ module upd_shear #(
   );
 
   // round to binary16
-  fp_round16 #(.TAG_W(TAG_W)) u_round (
+  fp_round16 #(.TAG_W(TAG_W), .LOAD_ON_VALID(1'b1)) u_round (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (next_valid),

@@ -27,7 +27,7 @@ module upd_velocity #(
   logic                 sum_xy_valid;
   logic [TAG_W+63:0]    sum_xy_tag;
 
-  fp_add32 #(.TAG_W(TAG_W + 64)) u_add_xy (
+  fp_add32 #(.TAG_W(TAG_W + 64), .LOAD_ON_VALID(1'b1)) u_add_xy (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (in_valid),
@@ -44,7 +44,7 @@ module upd_velocity #(
   logic                 sum_xyz_valid;
   logic [TAG_W+31:0]    sum_xyz_tag;
 
-  fp_add32 #(.TAG_W(TAG_W + 32)) u_add_xyz (
+  fp_add32 #(.TAG_W(TAG_W + 32), .LOAD_ON_VALID(1'b1)) u_add_xyz (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (sum_xy_valid),
@@ -67,7 +67,7 @@ module upd_velocity #(
     .result (v_wide)
   );
 
-  fp_mul16x32 #(.TAG_W(TAG_W + 32)) u_mul_b (
+  fp_mul16x32 #(.TAG_W(TAG_W + 32), .LOAD_ON_VALID(1'b1)) u_mul_b (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (sum_xyz_valid),
@@ -84,7 +84,7 @@ module upd_velocity #(
   logic                 next_valid;
   logic [TAG_W-1:0]     next_tag;
 
-  fp_add32 #(.TAG_W(TAG_W)) u_add_v (
+  fp_add32 #(.TAG_W(TAG_W), .LOAD_ON_VALID(1'b1)) u_add_v (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (scaled_valid),
@@ -97,7 +97,7 @@ module upd_velocity #(
   );
 
   // round to binary16
-  fp_round16 #(.TAG_W(TAG_W)) u_round (
+  fp_round16 #(.TAG_W(TAG_W), .LOAD_ON_VALID(1'b1)) u_round (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (next_valid),
