@@ -74,12 +74,11 @@ set middle [expr {($west + $east) / 2.0}]
 add_region "g_row\[1\]" INCLUSIVE [list [list [expr {$middle - $write_copy_reach}] [expr {$north_bottom - $clearance - $depth}] \
   [expr {$middle + $write_copy_reach}] [expr {$north_bottom - $clearance}]]] [list "g_row\[1\]."]
 
-# the sequencer sits at the inner corner of the L, in the middle of the banks whose addresses it drives
-set floor [expr {$south_top + $clearance + $corner_mouth_gap}]
-if {[llength $corner_units]} {
-  add_region corner INCLUSIVE [list \
-    [list [expr {$half - $corner_west}] $floor [expr {$half + $corner_east}] $edge] \
-    [list [expr {$half - $corner_west}] $edge $edge [expr {$half + $corner_north}]]] $corner_units
+# Units are guided along the data flow, which runs from the alignment network at the east of the south arm
+# through the lanes to the update unit in the west arm and the southwest corner, beside the material SRAMs.
+# The sequencer takes the inner corner above the lanes, next to stream in.
+foreach {name boxes prefixes} $unit_guides {
+  add_region $name INCLUSIVE $boxes $prefixes
 }
 
 # The alignment network is a crossbar with more pins for its area than the rest, so its cells keep free sites

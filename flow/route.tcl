@@ -4,10 +4,17 @@ read_constraints 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Clock nets keep to the upper layers. On the lower ones that signals crowd, the leaf nets over the alignment
+# network took M2 and M3 at twice the resistance, and its branch came 45 ps later at global route than the
+# tree builder's estimate, against 6 ps for the update unit's.
+keep_clock_nets_on $clock_route_layers
+
 # Global routing works on the full track capacity with rounds enough to clear every overflow: with layer
 # reserves it ended over the reduced capacity on up to 23,118 gcell edges while tracks stayed free.
 global_route -congestion_iterations $route_iterations -congestion_report_file $reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
+report_clock_figures 5_global_route_tree
+report_stage 5_global_route_tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells

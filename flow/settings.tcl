@@ -58,7 +58,6 @@ set density_budget 75
 set density_budget_padded 73
 # regions of less free area than this, in um2, are a bin or two at a unit's edge and are not judged
 set density_least_region 400
-set corner_units {u_ctrl.}
 set write_copy_reach 40
 set write_copy_depth 12
 set mouth_clearance 6.48
@@ -66,10 +65,13 @@ set mouth_clearance 6.48
 set unit_padding {u_align. {1 1} g_lane {1 1} u_update. {0 1}}
 set buffer_masters {^(BUF|INV|HB|CKINV)}
 set port_buffer BUFx4f_ASAP7_75t_R
-set corner_west 40
-set corner_east 30
-set corner_north 30
-set corner_mouth_gap 8
+# guides of the units, in um: the lanes between the alignment network and the update unit along the south
+# arm, the update unit around the index SRAM and in the southwest corner, the sequencer at the inner corner
+set unit_guides {
+  lanes {{60 92.64 180 144.72}} {g_lane}
+  update {{20 92.64 60 144.72} {36.5 144.72 96 188.88} {2.16 10 62.7 86.16}} {u_update.}
+  corner {{96 144.72 144.72 176.9}} {u_ctrl.}
+}
 set setup_margin 0
 set hold_margin 5
 # added hold margin of the stream inputs in ps, for at least 10 ps at sign-off
@@ -85,6 +87,9 @@ set clock_sink_slew 50
 set clock_cluster_size 12
 set clock_cluster_diameter 25
 set clock_buffer_distance 80
+# each SRAM's own clock gate, and the buffer that drives the macro's clock pin
+set macro_gate_cell ICGx2_ASAP7_75t_SL
+set macro_clock_buffer BUFx4_ASAP7_75t_SL
 # the clock cells of the tree, weakest first
 set clock_balance_sizes {
   {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -94,6 +99,7 @@ set clock_balance_sizes {
 }
 
 # routing
+set clock_route_layers M5-M7
 set route_iterations 100
 set route_calls 3
 
