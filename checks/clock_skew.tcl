@@ -55,6 +55,13 @@ proc driver {pin_name} {
 puts [format "earliest %8.1f ps  %s, driven by %s" {*}$low [driver [lindex $low 1]]]
 puts [format "latest   %8.1f ps  %s, driven by %s" {*}$high [driver [lindex $high 1]]]
 puts [format "with the 5%% derates, early to late: %.1f ps" $derated_skew]
+set macro_pins [lmap pin $sinks {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} { set pin } else continue
+}]
+if {[llength $macro_pins]} {
+  lassign [spread $macro_pins arrival_max_rise arrival_max_rise] macro_low macro_high
+  puts [format "macro clock pins: %.1f to %.1f ps" [lindex $macro_low 0] [lindex $macro_high 0]]
+}
 set verdict [expr {$skew > $limit ? "FAIL" : "PASS"}]
 puts [format "%s clock_skew: %s at %s, %.1f ps across %d sinks against at most %s ps" \
   $verdict $clock_name $corner $skew [llength $sinks] $limit]
