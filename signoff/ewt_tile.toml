@@ -9,6 +9,11 @@ workload = "test=workload"
 from_ns = 33441.261
 to_ns = 61647.117
 
+# the project's power target at 1.40 GHz, on the streaming window of the power table above
+[[goal]]
+figure = "power_mw"
+max = 120.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ewt_tile.sdc"]

@@ -12,6 +12,11 @@ workload = "test=workload"
 from_ns = 32765.779
 to_ns = 57488.397
 
+# the project's power target at 1.60 GHz, on the streaming window of the power table above
+[[goal]]
+figure = "power_mw"
+max = 130.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ewt_tile.sdc"]
