@@ -195,6 +195,7 @@ proc recover_threshold {aim slacks margin} {
     foreach inst [$::block getInsts] {
       set name [[$inst getMaster] getName]
       if {![string match *_SL $name] || [regexp $::recovery_skip $name] || [regexp $::recovery_keep $name]} continue
+      if {[$inst isDoNotTouch]} continue
       set lvt [string range $name 0 end-2]L
       if {[$db findMaster $lvt] eq "NULL"} continue
       set slack 1e9

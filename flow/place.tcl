@@ -111,6 +111,17 @@ foreach term [$block getBTerms] {
   insert_buffer -net [$net getName] -buffer_cell $port_buffer
 }
 
+# Each input's buffer and port net are kept as they are. Hold repair would otherwise turn the buffer into
+# a delay cell at the end of a long port net, which the timing models sample too coarsely: 10.4 ps off
+# at plane_in_tdata[30] in shift mode at SS (run 30). The hold cells go behind the buffer.
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || [$term getName] in $clock_ports} continue
+  set net [$term getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  [[lindex [$net getITerms] 0] getInst] setDoNotTouch 1
+  $net setDoNotTouch 1
+}
+
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_design
