@@ -66,11 +66,13 @@ set unit_padding {u_align. {1 1} g_lane {1 1} u_update. {0 1}}
 set buffer_masters {^(BUF|INV|HB|CKINV)}
 set port_buffer BUFx4f_ASAP7_75t_R
 # guides of the units, in um: the lanes between the alignment network and the update unit along the south
-# arm, the update unit around the index SRAM and in the southwest corner, the sequencer at the inner corner
+# arm, the update unit around the index SRAM and in the southwest corner, the sequencer at the inner corner.
+# The strip along the notch's vertical edge stays open to stream in, whose pin registers and port buffers
+# stood up to 40 um from their pins behind a sequencer guide that reached the edge (run 31).
 set unit_guides {
   lanes {{60 92.64 180 144.72}} {g_lane}
-  update {{20 92.64 60 144.72} {36.5 144.72 96 188.88} {2.16 10 62.7 86.16}} {u_update.}
-  corner {{96 144.72 144.72 176.9}} {u_ctrl.}
+  update {{20 92.64 60 144.72} {36.5 144.72 90 188.88} {2.16 10 62.7 86.16}} {u_update.}
+  corner {{90 144.72 132 178}} {u_ctrl.}
 }
 set setup_margin 0
 set hold_margin 5
@@ -113,7 +115,7 @@ set clock_delay_estimate 15
 set repair_rounds 3
 # threshold recovery: SLVT share to end at or under, least slack of a batch in ps, setup slack to keep in ps
 set slvt_share_aim 0.25
-set recovery_slacks {250 200 150 120}
+set recovery_slacks {250 200 150 120 100 80}
 set recovery_margin 5
 # slew in ps at its pins up to which a cell may go to LVT, against the kit's 320 ps at SS
 set recovery_slew 150
