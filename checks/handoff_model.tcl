@@ -1,11 +1,6 @@
-source flow/settings.tcl
+source checks/handoff_setup.tcl
 set check_name handoff_model
-foreach variable {HANDOFF_MODEL HANDOFF_LIBRARY HANDOFF_CONTEXT HANDOFF_MODE HANDOFF_CORNER DESIGN_NAME FLOW_HOME} {
-  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
-    puts "FAIL $check_name: $variable is not set"
-    exit 1
-  }
-}
+require_environment $check_name {HANDOFF_MODEL HANDOFF_LIBRARY HANDOFF_CONTEXT HANDOFF_MODE HANDOFF_CORNER DESIGN_NAME FLOW_HOME}
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set model $::env(HANDOFF_MODEL)

@@ -3,14 +3,9 @@
 # nothing else. The worst setup and hold slack must equal the flow's final timing of that mode and
 # corner within the tolerance, and the constraints must stand alone (no file sourced, no environment
 # variable read).
-source flow/settings.tcl
+source checks/handoff_setup.tcl
 set check_name handoff_timing
-foreach variable {HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_SDC HANDOFF_MODE HANDOFF_CORNER FLOW_REPORT FLOW_HOME} {
-  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
-    puts "FAIL $check_name: $variable is not set"
-    exit 1
-  }
-}
+require_environment $check_name {HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_SDC HANDOFF_MODE HANDOFF_CORNER FLOW_REPORT FLOW_HOME}
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set tolerance [expr {[info exists ::env(HANDOFF_TOLERANCE_PS)] ? $::env(HANDOFF_TOLERANCE_PS) : 1.0}]
