@@ -71,8 +71,8 @@ set port_buffer BUFx4f_ASAP7_75t_R
 # stood up to 40 um from their pins behind a sequencer guide that reached the edge (run 31).
 set unit_guides {
   lanes {{60 92.64 180 144.72}} {g_lane}
-  update {{20 92.64 60 144.72} {36.5 144.72 90 188.88} {2.16 10 62.7 86.16}} {u_update.}
-  corner {{90 144.72 132 178}} {u_ctrl.}
+  update {{20 92.64 60 144.72} {36.5 144.72 88 188.88} {2.16 10 62.7 86.16}} {u_update.}
+  corner {{88 144.72 132 180}} {u_ctrl.}
 }
 set setup_margin 0
 set hold_margin 5
@@ -84,7 +84,8 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 40
-set clock_max_slew 60
+# the tree's own slew limit stays under the 60 ps aim, since routing added up to 1 ps at leaf buffer inputs (run 33)
+set clock_max_slew 55
 set clock_sink_slew 50
 set clock_cluster_size 12
 set clock_cluster_diameter 25
