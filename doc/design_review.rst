@@ -305,3 +305,80 @@ itself was read again for what it left open (H1 to H3).
      - The stream inputs are hold-repaired to 10 ps more margin than the
        rest of the tile.
      - hold slack of the stream inputs at FF in sign-off; R14
+
+Review of the power work
+------------------------
+
+The plan of the power work was reviewed before it began (P1 to P4), and
+release 2.0 was read again for what it left to that work (J1 to J3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A gate in front of one SRAM drives its 25 fF clock pin alone, a net
+       that the tree builder does not buffer: an ICGx2 gives about 188 ps
+       of slew and 111 ps of delay at SS, against 12.5 ps of skew headroom,
+       and adds 26 to 48 ps to the macro inputs' hold at FF.
+     - serious
+     - The gate is followed by one BUFx4 beside the pin, and its clock pin
+       is a sink of its stage branch. A tap one tree level earlier is kept
+       only where no register moves. The macro inputs' hold is repaired
+       with the gate in.
+     - clock skew check at SS and FF with the 18 macro pins among the
+       sinks; ``make clock-slew-aim``; hold at FF in sign-off; R17
+   * - P2
+     - Half of the workload is configuration, in which every SRAM is
+       clocked and idle, so the power targets on the whole-workload
+       average are met by the SRAM gates alone.
+     - serious
+     - Power is taken on the streaming window, from the first plane-out
+       beat plus a period to the last less a period, set by time in each
+       grade's power table; release 2.0 is measured on the same window.
+     - ``make stream-activity``; R16 and R18
+   * - P3
+     - The drop, and the share left to the top level, come from the
+       workload's average power, which idle configuration dilutes.
+     - serious
+     - The drop is taken at the streaming window's power, and the
+       integration notes give the share from it.
+     - ``ir`` of both grades with the window set; R16 and R18
+   * - P4
+     - A capture register gated on macro reads keeps its last word on a
+       zero tap, which the depth buffer then takes as a z tap.
+     - serious
+     - The capture register's enable is the bank's command of either kind,
+       a read or a zero tap, delayed as the read is.
+     - ``test=workload``, ``test=gaps`` and the random runs, bit-exact;
+       the mutants
+   * - J1
+     - In run 25 the clock spread grew from 21.2 ps after the tree to
+       50.0 ps when extracted, the routed layout was at -58.1 ps at
+       0.625 ns before the ECO and the global route at -78.3 ps.
+     - moderate
+     - Clock nets are routed on M5 to M7, off the signal layers over the
+       alignment network, and the units are guided along the data flow.
+     - R17: the routed layout before the ECO at +3.7 ps and the global
+       route at -1.0 ps after its repair (run 34)
+   * - J2
+     - The lanes and the update unit had no guides: the broadcast crossed
+       the sequencer's region, lane 1 lay in two parts 200 um apart and the
+       update unit in three.
+     - moderate
+     - Inclusive guides for the lanes, the update unit and the sequencer
+       along the data flow.
+     - R17, run 27 against run 25; the floorplan picture
+   * - J3
+     - The Liberty models were of functional mode only, so the top level
+       had no model of the tile in scan shift.
+     - moderate
+     - ``make views`` writes shift-mode models at SS and FF, which sign-off
+       compares with the committed ones.
+     - ``make check-handoff``: each shift model against the netlist's
+       port slack; ``check-handoff-fail``

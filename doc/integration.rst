@@ -4,7 +4,7 @@ Integration notes
 The tile is delivered as a hard macro, ``ewt_tile``, for the accelerator's
 top level, where 64 copies stand each beside its own mesh router. This note
 gives what the top level must provide and what it can rely on, with the
-figures of the release. Ports, registers and their outcomes are given in
+figures of the layout. Ports, registers and their outcomes are given in
 the Interface of the elastic-wave stencil tile, and the outline, clocks,
 budgets and the physical plan in the Elastic-wave stencil tile
 specification (section Floorplan, power grid and clock tree).
@@ -12,11 +12,11 @@ specification (section Floorplan, power grid and clock tree).
 The tile has two speed grades on one layout: the specification's 1.40 GHz
 (0.714 ns) and 1.60 GHz (0.625 ns). The layout is the same at both, so the
 outline, pins, clock tree, hold figures and timing models are the same; the
-late margins, power and drop differ. Every figure below is that of run 25,
-the layout of release 2.0 signed off at both grades, from its sign-off runs
-(R14) and the own checks on the same build; the release build (R15) gave
-the same layout and figures. The SRAM macros have typical views only, so
-every figure that depends on their timing or power is an estimate.
+late margins, power and drop differ. Every figure below is that of run 34,
+the layout of the power work, which was signed off at both grades in R18.
+The figures come from its sign-off runs and from the project's own checks
+on the same build. The SRAM macros have typical views only, so every
+figure that depends on their timing or power is an estimate.
 
 Outline and abutment
 --------------------
@@ -131,7 +131,7 @@ from the notch edge.
      - M9
      - 21.6 for each rail
      - VDD x = 18.36, VSS x = 7.56
-     - VDD x = 277.56, VSS x = 287.56
+     - VDD x = 277.56, VSS x = 288.36
 
 Within each stream bus, valid, ready and last stand between data bits 31
 and 32 (``plane_in_tdata[31]`` at y = 178.716, ``[32]`` at 181.500;
@@ -150,26 +150,31 @@ Clocks
 at 100 MHz, asynchronous to it. The tile's own trees give these insertion
 delays from the clock pin to the register and SRAM clock pins, with
 extracted parasitics and without the derates (project's clock skew check,
-run 25), the same at both grades:
+run 34). They are the same at both grades:
 
 ===========  ======  ==============  ==============  ======================
 clock        corner  earliest (ps)   latest (ps)     sinks
 ===========  ======  ==============  ==============  ======================
-``clk``      SS      297.3           344.8           23,876 flops, 18 SRAMs
-``clk``      FF      192.1           228.7           23,876 flops, 18 SRAMs
-``reg_clk``  SS      69.0            71.6            87 flops, 1 latch
-``reg_clk``  FF      41.2            42.6            87 flops, 1 latch
+``clk``      SS      313.2           356.8           23,888 flops, 18 SRAMs
+``clk``      FF      204.7           231.6           23,888 flops, 18 SRAMs
+``reg_clk``  SS      73.7            76.7            87 flops, 1 latch
+``reg_clk``  FF      46.1            47.8            87 flops, 1 latch
 ===========  ======  ==============  ==============  ======================
 
-The core clock's insertion is about 35 ps longer than release 1.0's,
-because the tree puts a buffer on every 80 um of its wire to meet its slew
-aim. The port budgets count from the mean clock arrival at the port
-registers, which sign-off gives as 309.2 ps at SS and 202.3 ps at FF for ``clk``
-(R14). The top level balances its clock to the router and to the tile so
-that the router's clock arrives with the tile's mean port arrival, since
-each stream budget is 250 ps on either side of it at both grades. The
-Liberty views give the tile's clock tree path as an arc of the clock pin:
-at SS, ``clk`` 273 to 296 ps to the earliest sink and 335 to 358 ps to the
+Each SRAM's clock passes its own clock gate and one buffer beside the pin.
+The 18 SRAM clock pins see 317.2 to 342.2 ps at SS and 208.3 to 221.8 ps
+at FF, inside the registers' span. An SRAM's clock pin rises only at an
+edge where its chip enable is high.
+
+The tree puts a buffer on every 80 um of its wire, which lengthens the
+insertion delay. The port budgets count from the mean clock arrival at the
+port registers, which sign-off gives as 322.0 ps at SS and 211.1 ps at FF
+for ``clk``, and 72.8 ps and 45.6 ps for ``reg_clk`` (R18).
+The top level balances its clock to the router and to the tile so that
+the router's clock arrives with the tile's mean port arrival, since each
+stream budget is 250 ps on either side of it at both grades. The Liberty
+views give the tile's clock tree path as an arc of the clock pin. At SS,
+``clk`` takes 286 to 310 ps to the earliest sink and 346 to 370 ps to the
 latest over the table's input slews, for a rising edge.
 
 Port timing
@@ -177,67 +182,42 @@ Port timing
 
 The arcs below are read from the hand-off Liberty views at a clock slew of
 20 ps, an input slew of 10 ps and an output load of 5 fF, and count from
-the tile's clock pin (``scripts/port_arcs.py``, which prints these tables
-with the means above and both core periods). Each margin sets the arc
-against the budget as counted from the mean port arrival above, before the
-clock uncertainty (21 ps setup, 8 ps hold) and without the top level's own
-derates: for an input, setup margin = period - budget - mean arrival -
-setup and hold margin = mean arrival - hold, since the minimum input delay
-is 0; for an output, late margin = period - budget + mean arrival - latest
-clock to output, and early margin = earliest clock to output - mean
-arrival. The stream budget is 250 ps at both grades, in a period of 714 or
-625 ps, and the register port's 5.0 ns in 10 ns. The late margins are
-given at each core period; the arcs and early margins are the same at
-both. The scan ports are timed here in functional mode with the stream
-budget. The register port's means are 72.3 ps at SS and 42.7 ps at FF.
+the tile's clock pin (``scripts/port_arcs.py``, which prints these arcs
+with each margin from the mean port arrivals and both core periods). Each
+margin sets the arc against the budget as counted from the mean port
+arrival, before the clock uncertainty (21 ps setup, 8 ps hold) and without
+the top level's own derates. For an input, setup margin = period -
+budget - mean arrival - setup, and hold margin = mean arrival - hold,
+since the minimum input delay is 0. For an output, late margin = period -
+budget + mean arrival - latest clock to output, and early margin =
+earliest clock to output - mean arrival. The stream budget is 250 ps at both grades, in a
+period of 714 or 625 ps, and the register port's 5.0 ns in 10 ns. The arcs
+and early margins are the same at both grades. The scan ports are timed
+here in functional mode with the stream budget.
 
-================  =======  ===============  ==============  ===========  ===========  ============
-port              clock    arc              SS (ps)         late at 714  late at 625  early margin
-================  =======  ===============  ==============  ===========  ===========  ============
-plane_in_tdata    clk      setup / hold     -37.2 / 192.2   192.0        103.0        117.0
-plane_in_tlast    clk      setup / hold     -77.0 / 178.3   231.8        142.8        130.9
-plane_in_tready   clk      clock to output  473.0 to 514.9  258.3        169.3        163.8
-plane_in_tvalid   clk      setup / hold     -58.8 / 164.6   213.6        124.6        144.6
-plane_out_tdata   clk      clock to output  419.9 to 570.6  202.6        113.6        110.7
-plane_out_tlast   clk      clock to output  501.7 to 533.2  240.0        151.0        192.5
-plane_out_tready  clk      setup / hold     17.2 / 172.7    137.6        48.6         136.5
-plane_out_tvalid  clk      clock to output  551.2 to 602.9  170.3        81.3         242.0
-reg_ack           reg_clk  clock to output  256.9 to 275.9  4796.4       4796.4       184.6
-reg_addr          reg_clk  setup / hold     109.2 / 16.1    4818.6       4818.6       56.2
-reg_rdata         reg_clk  clock to output  237.0 to 298.5  4773.8       4773.8       164.7
-reg_req           reg_clk  setup / hold     201.4 / -68.7   4726.3       4726.3       141.0
-reg_rst_n         reg_clk  setup / hold     48.5 / none     4879.2       4879.2       none
-reg_wdata         reg_clk  setup / hold     87.0 / 13.7     4840.7       4840.7       58.6
-reg_we            reg_clk  setup / hold     40.7 / 6.7      4887.0       4887.0       65.6
-rst_n             clk      setup / hold     -160.4 / none   315.2        226.2        none
-scan_in           clk      setup / hold     -78.5 / 199.8   233.3        144.3        109.4
-scan_in           reg_clk  setup / hold     52.2 / -5.2     4875.5       4875.5       77.5
-scan_out          clk      clock to output  401.6 to 478.0  295.2        206.2        92.4
-================  =======  ===============  ==============  ===========  ===========  ============
-
-================  =======  ===============  ==============  ===========  ===========  ============
-port              clock    arc              FF (ps)         late at 714  late at 625  early margin
-================  =======  ===============  ==============  ===========  ===========  ============
-plane_in_tdata    clk      setup / hold     -73.0 / 146.9   334.7        245.7        55.4
-plane_in_tlast    clk      setup / hold     -89.7 / 140.9   351.4        262.4        61.4
-plane_in_tready   clk      clock to output  279.2 to 317.9  348.4        259.4        76.9
-plane_in_tvalid   clk      setup / hold     -78.8 / 133.0   340.5        251.5        69.3
-plane_out_tdata   clk      clock to output  242.8 to 342.4  323.9        234.9        40.5
-plane_out_tlast   clk      clock to output  308.5 to 321.6  344.7        255.7        106.2
-plane_out_tready  clk      setup / hold     -19.0 / 126.9   280.7        191.7        75.4
-plane_out_tvalid  clk      clock to output  339.8 to 360.6  305.7        216.7        137.5
-reg_ack           reg_clk  clock to output  131.3 to 139.0  4903.7       4903.7       88.6
-reg_addr          reg_clk  setup / hold     37.2 / 15.1     4920.1       4920.1       27.6
-reg_rdata         reg_clk  clock to output  120.0 to 146.5  4896.2       4896.2       77.3
-reg_req           reg_clk  setup / hold     84.3 / -24.1    4873.0       4873.0       66.8
-reg_rst_n         reg_clk  setup / hold     14.3 / none     4942.9       4942.9       none
-reg_wdata         reg_clk  setup / hold     28.8 / 17.2     4928.5       4928.5       25.5
-reg_we            reg_clk  setup / hold     13.2 / 13.4     4944.1       4944.1       29.3
-rst_n             clk      setup / hold     -119.3 / none   381.0        292.0        none
-scan_in           clk      setup / hold     -88.2 / 154.2   349.9        260.9        48.1
-scan_in           reg_clk  setup / hold     17.7 / 10.8     4939.6       4939.6       31.9
-scan_out          clk      clock to output  248.0 to 289.1  377.2        288.2        45.7
-================  =======  ===============  ==============  ===========  ===========  ============
+================  =======  ===============  ==============  ==============
+port              clock    arc              SS (ps)         FF (ps)
+================  =======  ===============  ==============  ==============
+plane_in_tdata    clk      setup / hold     -80.9 / 241.9   -86.7 / 166.9
+plane_in_tlast    clk      setup / hold     -96.1 / 193.1   -100.7 / 153.5
+plane_in_tready   clk      clock to output  477.0 to 576.8  288.4 to 365.1
+plane_in_tvalid   clk      setup / hold     -99.5 / 196.4   -101.9 / 155.3
+plane_out_tdata   clk      clock to output  461.9 to 555.8  276.8 to 325.9
+plane_out_tlast   clk      clock to output  536.8 to 569.2  329.6 to 339.5
+plane_out_tready  clk      setup / hold     -53.3 / 229.5   -52.9 / 160.3
+plane_out_tvalid  clk      clock to output  516.3 to 586.0  336.4 to 389.8
+reg_ack           reg_clk  clock to output  208.0 to 228.0  112.3 to 118.1
+reg_addr          reg_clk  setup / hold     31.8 / 17.9     7.5 / 21.1
+reg_rdata         reg_clk  clock to output  199.4 to 246.0  108.5 to 124.8
+reg_req           reg_clk  setup / hold     163.8 / -32.5   66.7 / -4.9
+reg_rst_n         reg_clk  setup / hold     -13.1 / none    -15.8 / none
+reg_wdata         reg_clk  setup / hold     54.3 / 37.4     17.7 / 28.5
+reg_we            reg_clk  setup / hold     28.0 / 18.6     6.3 / 23.3
+rst_n             clk      setup / hold     -249.6 / none   -171.1 / none
+scan_in           clk      setup / hold     -92.0 / 234.3   -84.2 / 169.9
+scan_in           reg_clk  setup / hold     10.6 / 36.6     -2.7 / 30.2
+scan_out          clk      clock to output  415.2 to 517.8  260.5 to 305.7
+================  =======  ===============  ==============  ==============
 
 What the models leave out:
 
@@ -247,7 +227,7 @@ What the models leave out:
 - The arcs hold no clock uncertainty. Sign-off and the hand-off constraints
   add 21 ps for setup and 8 ps for hold, and 5% early and late derates on
   cells and nets, the clock network included, so its margins are smaller
-  than those above (see Hold on the stream inputs).
+  than those that the arcs give (see Hold on the stream inputs).
 - The functional models are written at the 1.40 GHz grade's constraints,
   and the arcs do not depend on the period. In them ``rst_n`` has a setup
   arc to ``clk``, while the constraints bound it by a maximum delay of one
@@ -261,40 +241,66 @@ Hold on the stream inputs
 Every stream input is taken by a register beside its pin, and the layout
 keeps 10 ps more hold margin on those inputs than the rest of the tile. In
 the flow's final timing at FF, with the constraints alone, the worst hold
-slack of each stream input is ``plane_in_tdata`` +33.4 ps,
-``plane_in_tlast`` +37.8 ps, ``plane_in_tvalid`` +46.5 ps and
-``plane_out_tready`` +55.6 ps (``scripts/stream_hold.tcl``, run 25),
+slack of each stream input is ``plane_in_tdata`` +20.6 ps,
+``plane_in_tlast`` +33.1 ps, ``plane_in_tvalid`` +32.6 ps and
+``plane_out_tready`` +30.9 ps (``scripts/stream_hold.tcl``, run 34),
 against +3.8 ps on ``plane_out_tready`` in release 1.0. The worst hold at
-sign-off, +7.0 ps at FF, is on the register port's ``reg_wdata``. The
-router side must still hold each stream input until the tile's mean port
-arrival at every corner, and the top level should time these paths flat
-with both blocks' parasitics, since flat timing can read a block's hold a
-few ps worse than the block alone.
+sign-off, +5.9 ps at FF, is inside the update unit, on the scan input of
+a multiplier's result register. The router side must still hold each
+stream input until the tile's mean port arrival at every corner, and the
+top level should time these paths flat with both blocks' parasitics,
+since flat timing can read a block's hold a few ps worse than the block
+alone.
 
 Power
 -----
 
-On the bench's workload at TT (sign-off power check, R14, with the
-simulated activity, the SRAMs at their stated power), the tile draws:
+Power is that of the sign-off power check at TT, with the activity that
+the bench's workload simulates on the final netlist and the SRAMs at their
+stated power (2.5 mW for each window SRAM and 1 mW for each other macro,
+42.0 mW in all). It is given on three windows of the workload. The
+streaming window runs from the first plane-out beat plus one period to the
+last beat less one period, from 33,441.261 to 61,647.117 ns at 1.40 GHz and
+from 32,765.779 to 57,488.397 ns at 1.60 GHz. The idle window holds the
+configuration, from the first clock edge after the first register request
+to one period before the first plane-in beat (51.765 to 27,966.309 ns at
+1.40 GHz, 51.645 to 27,966.237 ns at 1.60 GHz). Release 2.0's figures on
+the same windows (R16) are given beside this layout's:
 
-======================  ===============  ===============
-group                   1.40 GHz (mW)    1.60 GHz (mW)
-======================  ===============  ===============
-SRAM macros             109.81           119.19
-sequential              23.06            26.07
-clock tree and gates    18.56            21.19
-combinational           11.21            12.01
-total                   162.65           178.46
-======================  ===============  ===============
+=================  ============  ============  ============  ============
+window             1.40 GHz      1.40 GHz      1.60 GHz      1.60 GHz
+                   (mW)          release 2.0   (mW)          release 2.0
+=================  ============  ============  ============  ============
+streaming          107.32        172.58        116.13        190.60
+whole workload     90.07         162.65        95.15         178.46
+idle               71.26         151.51        .             166.52
+=================  ============  ============  ============  ============
 
-At 1.60 GHz the sign-off gives 113.86 mW internal, 19.92 mW switching and
-2.68 mW leakage in the standard cells and the macros' Liberty, and the
-rest of the total is the SRAMs' stated power; the workload lasts
-57,609 ns and takes 10,281 nJ. At 1.40 GHz the workload lasts
-61,777 ns and takes 10,048 nJ. Leakage of the hand-off netlist in the hand-off
-timing session (``make check-handoff``, run 25): 4.489 mW at SS, of which
-2.168 mW in the standard cells, and 2.528 mW at FF, of which 0.207 mW in
-the standard cells; the SRAMs' 2.320 mW is that of their typical view at
+Both project targets on the streaming window are met, at most 120 mW at
+1.40 GHz and 130 mW at 1.60 GHz. The idle window at 1.60 GHz was not
+measured on this layout (R18). By group on the whole workload, the SRAM
+macros with their stated power:
+
+======================  ============  ============  ============  ============
+group                   1.40 GHz      1.40 GHz      1.60 GHz      1.60 GHz
+                        (mW)          release 2.0   (mW)          release 2.0
+======================  ============  ============  ============  ============
+SRAM macros             47.43         109.81        47.66         119.19
+sequential              16.92         23.06         18.96         26.07
+clock tree and gates    15.15         18.56         17.23         21.19
+combinational           10.56         11.21         11.31         12.01
+total                   90.07         162.65        95.15         178.46
+======================  ============  ============  ============  ============
+
+The SRAM macros fall most, because each macro's clock now rises only at
+an edge where its chip enable is high. On the whole workload at 1.60 GHz
+the power check gives 32.60 mW internal, 17.84 mW switching and 2.72 mW
+leakage in the standard cells and the macros' Liberty, and the rest of the
+total is the SRAMs' stated power. The workload lasts 61,777.4 ns at
+1.40 GHz and 57,608.9 ns at 1.60 GHz, and takes 5,564 and 5,482 nJ,
+against 10,048 and 10,281 nJ in release 2.0. The hand-off timing session
+(``make check-handoff``) prints the leakage of the hand-off netlist at SS
+and FF. The SRAMs' part of it, 2.320 mW, is that of their typical view at
 both corners. Leakage does not depend on the grade.
 
 Supply
@@ -311,26 +317,25 @@ with its bumps or its own M9 or upper grid, anywhere along them.
 The tile's static drop was analysed with bumps of each rail 43.2 um apart
 in both directions (VDD bumps at x = 18.36 + 43.2 i, VSS at 7.56 + 43.2 i),
 each fed over the M9 strap under its 16 um pad at five points 4 um apart,
-at the workload's power of each grade (R14):
+at the power of the streaming window (R18):
 
 =========  ================  ================  ======================
 grade      VDD               VSS               share left to the top
 =========  ================  ================  ======================
-1.40 GHz   1.91% (13.4 mV)   1.46% (10.2 mV)   1.09% VDD, 1.54% VSS
-1.60 GHz   2.08% (14.5 mV)   1.63% (11.4 mV)   0.92% VDD, 1.37% VSS
+1.40 GHz   1.75% (12.2 mV)   1.11% (7.8 mV)    1.25% VDD, 1.89% VSS
+1.60 GHz   1.98% (13.9 mV)   1.24% (8.7 mV)    1.02% VDD, 1.76% VSS
 =========  ================  ================  ======================
 
 The drops of the levels add, so of the 3% per rail the top level's grid and
 bumps may take only the share in the last column at the tile's supply
-pins. At 1.60 GHz the tile takes more of the budget than release 1.0's
-1.89% and 1.38%, because the same grid carries more power. The worst VDD
-drop is at a north window SRAM (``g_bank[7]``, at 136.3, 249.3 um) and the
-worst VSS drop at a clock buffer in the southwest corner (28.4, 9.2 um).
-The grid was not strengthened for the faster grade: the drop stays within
-3% at both grades, and denser M7 straps would take signal tracks over the
-alignment network, the region that limits routing, so the top level keeps
-the smaller share. A sparser bump pitch than 43.2 um raises the tile's own
-share.
+pins. At both grades the worst VDD drop is at a clock buffer in the south
+arm, just below the notch (165.8, 144.5 um), and the worst VSS drop near
+the southwest corner (39.0, 17.3 um). Release 2.0 took 1.90% and 1.63% at
+1.40 GHz and 2.06% and 1.84% at 1.60 GHz on the same window (R16), its worst VDD drop at a window SRAM, whose clock power the clock
+gates now remove at every edge without an access. The grid is that of
+release 2.0. Denser M7 straps would take signal tracks over the alignment
+network, the region that limits routing. A sparser bump pitch than
+43.2 um raises the tile's own share.
 
 Resets
 ------
@@ -344,8 +349,8 @@ No port accepts a transfer while the logic behind it is in reset.
 Test
 ----
 
-Scan has 16 chains from ``scan_in[k]`` to ``scan_out[k]``, 23,790 scan
-flops in all: chains 0 to 13 of 1,487 flops and chains 14 and 15 of 1,486.
+Scan has 16 chains from ``scan_in[k]`` to ``scan_out[k]``, 23,975 scan
+flops in all: chains 0 to 6 of 1,499 flops and chains 7 to 15 of 1,498.
 Chain 0 starts on the 87 ``reg_clk`` flops of the register port and passes
 to the ``clk`` flops through the lockup latch ``scan_lockup_0``, which
 holds the last ``reg_clk`` bit for half a cycle. The chains invert, since
@@ -383,29 +388,34 @@ committed in ``views/``, each headed by a line that names ``make views``,
 and sign-off compares them with the ones just built. The release record
 gives the sizes and SHA-256 sums of the GDS and SPEF, which stay built.
 
-Each mode's SDC stands alone: it sources no file, reads no environment
-variable, and names the driving cell without a library, so that it loads at
-either corner. ``make check-handoff`` loads only the hand-off netlist,
+Each mode's SDC stands alone. It sources no file, reads no environment
+variable, and names the driving cell without a library, so that it loads
+at either corner. ``make check-handoff`` loads only the hand-off netlist,
 SPEF and one mode's SDC with the kit's and the SRAMs' Liberty into a fresh
-timing session per mode and corner, and finds the worst setup and hold
-slack equal to the flow's final timing within 1 ps:
+timing session per mode and corner, and requires the worst setup and hold
+slack to equal the flow's final timing within 1 ps. The flow's final
+timing of run 34 is:
 
-======  ======  ===============  ===============
-mode    corner  setup WNS (ps)   hold WNS (ps)
-======  ======  ===============  ===============
-func    SS      +6.6             +19.0
-func    FF      +231.4           +6.2
-shift   SS      +385.9           +19.0
-shift   FF      +557.9           +6.2
-======  ======  ===============  ===============
+======  ======  ================  ================  ===============
+mode    corner  setup WNS at 714  setup WNS at 625  hold WNS (ps)
+                (ps)              (ps)
+======  ======  ================  ================  ===============
+func    SS      +92.7             +3.7              +16.5
+func    FF      +234.1            +145.1            +5.8
+shift   SS      +254.7            +165.7            +16.5
+shift   FF      +488.9            +399.9            +5.8
+======  ======  ================  ================  ===============
+
+The shift mode's setup differs between the grades because its paths between
+the clocks are bounded by a maximum delay of one core period.
 
 These are the flow's figures, with the flow's extraction of the routed
 metal for both corners. Sign-off extracts the routed metal itself, also
-with one set of rules for both corners, and its own timer gives +11.6 ps
-setup at SS and +3.8 ps hold at FF (R10, R11).
+with one set of rules for both corners, and its own timer gives +98.9 ps
+setup at SS at 0.714 ns and +5.9 ps hold at FF (R18).
 
 In the same session the check counts each port delay from the clock pin,
 with the reference register's clock arrival added in, since a model has
 no inner pins. Each shift model, placed alone in a top under these
-constraints of each grade, then gives every port the setup and hold slack
-of the netlist within 1 ps (0.85 ps at most).
+constraints of each grade, must then give every port's setup and hold
+slack within 1 ps of the netlist's.

@@ -196,13 +196,15 @@ every word in flight and two more. Resuming is the mirror image: ready high
 before E1, ``ready_q`` high at E1, the replicas at E2, and the first gated
 edge at E3.
 
-Every SRAM's clock passes through a clock gate driven by the replica of the
-stage that drives its inputs, so a frozen macro sees no edge and its read
-data stays on its outputs until the capture register takes it. The material
-table's gate also opens for a table write, which software can issue while
-the tile is idle and frozen. Each clock gate's enable is the replica's
-``run`` OR the core reset, and the replicas reset to run, so a reset always
-reaches a frozen pipeline.
+Every SRAM's clock passes through the clock gate of the stage that drives
+its inputs, whose enable is that stage's replica, and then through a gate
+of its own, whose enable is the macro's chip enable (see Clock gating). A
+frozen macro therefore sees no edge, and its read data stays on its
+outputs until the capture register takes it. The material table's stage
+gate also opens for a table write, which software can issue while the tile
+is idle and frozen. Each stage gate's enable is the replica's ``run`` OR
+the core reset, and the replicas reset to run, so a reset always reaches a
+frozen pipeline.
 
 Stream ports
 ------------
@@ -296,6 +298,55 @@ takes up to three ``reg_clk`` periods through its synchronizer, and abort its
 handshake before the core leaves reset. The core's own needs (two cycles of
 synchronizer, one of freeze replica, and the pipeline's synchronous resets)
 are far shorter.
+
+Clock gating
+~~~~~~~~~~~~
+
+The core clock reaches the registers and SRAMs through three levels of
+clock gates, which between them stop every edge that does no work.
+
+=================  =====================  ========================================================
+level              count                  enable
+=================  =====================  ========================================================
+stage gate         11                     the stage's freeze replica ``run``, OR the core reset
+SRAM gate          18, one in each SRAM   the chip enable that the macro samples at that edge
+                   wrapper
+register gate      1,560                  the load enable of a register group of eight flops or
+                                          more, inferred by synthesis
+=================  =====================  ========================================================
+
+An SRAM draws its clock pin's energy at every edge, enabled or not, so
+each macro has a gate of its own behind its stage gate (``u_macro_gate`` in
+``sram_256x128``, ``sram_256x64`` and ``sram_64x256``). Its enable is the
+macro's chip enable, which is already a register output set a cycle ahead
+by the schedule (``ce_q`` in the bank, ``index_ce`` and ``table_ce`` in the
+update unit), and its test enable is ``scan_en``. The stage gate carries
+the freeze and the reset, so the SRAM gate takes the access term alone and
+adds no load to the freeze replicas. An SRAM thus sees an edge exactly when
+its chip enable is high and its stage is not frozen. In reset the chip
+enables are low, and the macros see no edge. The read data of a macro is
+used only in the cycle after its read, so nothing depends on the edges
+that the gate removes. The core bench checks at every edge of the free
+clock that each of the 18 clock pins rises exactly when its chip enable is
+high and its stage gate is open.
+
+Three register groups that loaded at every edge have an enable of their
+own, chosen from the load rates of the workload's streaming window. The
+capture register of each bank (128 flops) loads on the bank's command of
+either kind, a macro read or a zero tap, delayed as the read is
+(``load_qq``), so that a zero tap still loads zeros. The write data copies
+of each bank row (two sets of 128 flops) load on a write grant to that row,
+one edge before the macro takes the word. Each stage of the update unit's
+adders, multipliers and rounders loads its data and tags only when the
+stage before holds an item (``LOAD_ON_VALID``), 2,956 bits in all; the
+lanes keep loading at every edge, since they carry an item in every cycle
+of a pass. The coefficient and stage registers of the register block (384
+flops on the free clock) are left ungated: synthesis gates no register with
+a synchronous reset, and they draw about 0.75 mW at 1.60 GHz.
+
+While the tile is idle the stage gates stay open, so the units' trees and
+the registers without an enable keep their edges; only the SRAMs, whose
+chip enables are low, and the enabled groups stop.
 
 Group schedule
 --------------
@@ -458,24 +509,33 @@ Units
 The placer puts the units by wire length and timing within the guides
 below (see the floorplan picture of the README, run 15):
 
-- the update unit fills the west arm between the material SRAMs and the
-  lanes, and the southwest corner above the south pins;
-- the two derivative lanes lie in the middle of the west arm, between the
-  update unit and the inner corner;
+- the alignment network lies at the east end of the south arm, above the
+  channel mouths of the south banks;
+- the two derivative lanes lie west of it in the south arm, between the
+  alignment network and the update unit, so that the broadcast runs
+  straight from the network into the lanes;
+- the update unit lies west of the lanes, around the index SRAM, in the
+  west arm beside the material table and in the southwest corner above the
+  south pins;
 - the sequencer and registers (control) lie at the inner corner of the L,
-  in the middle of the banks whose addresses they drive;
-- the alignment network lies in the south arm, east of the inner corner and
-  above the south banks' channel mouths;
+  above the lanes, with stream in between them and the notch's edge;
 - stream in lies along the notch's vertical edge, stream out at the east
   end of its horizontal edge;
 - each bank's mux, capture and write registers stay in its channel.
 
-The plan first put the alignment network and the lanes at the inner corner
-under a guide of about 10,000 um2. Global routing then overflowed on 11,084
-gcell edges and detoured the clock through the packed region (run 3); with
-the guide off the overflow fell to 141 edges (run records, the guide at the
-inner corner). The network is left to the placer, which puts it beside the
-corner in the south arm, the arm that holds five of the eight banks.
+The guides follow the data flow: the broadcast, the lanes, the update unit
+and then the write rows. The alignment network is left to the placer, which
+puts it in the east of the south arm, the arm that holds five of the eight
+banks. Without guides for the lanes and the update unit (release 2.0, run
+25) the placer put the lanes west of the sequencer, so that the broadcast
+crossed the sequencer's region, and split lane 1 into two parts about
+200 um apart and the update unit into three. On the netlist of release 2.0
+the guides took the worst slack at global routing, before repair, from
+-181.1 ps to -113.4 ps at 0.625 ns, and the total from -48.3 ns to
+-6.6 ns, with no overflow either way, although the placement's own
+estimate read them worse (run 27). Each lane now lies in one connected
+area of the lanes' guide, side by side between the network and the update
+unit (run 34: lane 0 to the west, lane 1 to the east).
 
 Pins
 ~~~~
@@ -497,6 +557,12 @@ pins stand 0.1 um back from the notch edge, since the router takes the notch
 for an obstruction. Pins across a vertical edge are on M4 and across a
 horizontal edge on M5, 0.024 um wide and 0.24 um long, on the tracks of
 their layer. The integration notes give the first and last pin of each bus.
+
+Every input has a buffer of its own at placement, and the buffer and its
+port net are kept from repair. The hold repair of the stream inputs had
+turned port buffers into delay cells at the end of long port nets, whose
+arcs the timing models sample too coarsely (run 30); the hold cells now
+stand behind the port buffer.
 
 Placement regions and guides
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -528,15 +594,28 @@ Placement regions and guides
      - 80 um by 12 um beyond the north mouths (x = 33.4 to 113.4,
        y = 188.88 to 200.88)
      - the north row's write data copies
+   * - ``lanes``
+     - inclusive
+     - the south arm between the update unit and the alignment network,
+       x = 60 to 180, y = 92.64 to 144.72
+     - both derivative lanes
+   * - ``update``
+     - inclusive
+     - x = 20 to 60 in the south arm beside the index SRAM, x = 36.5 to 88
+       from the notch's height up to y = 188.88 beside the table, and the
+       southwest corner, x = 2.16 to 62.7, y = 10 to 86.16
+     - the update unit
    * - ``corner``
      - inclusive
-     - an L at the inner corner: x = 106.9 to 176.9 from y = 100.6 up to the
-       notch, and x = 106.9 to 144.7 from the notch up to y = 176.9
+     - the inner corner above the lanes, x = 88 to 132,
+       y = 144.72 to 180, clear of the strip along the notch's vertical
+       edge
      - control
-   * - alignment network
+   * - alignment network, lanes, update unit
      - padding
-     - one site beside each cell, for pin access
-     - the alignment network
+     - one site beside each cell (the update unit on its right only), for
+       pin access
+     - those units
 
 The regions hold their units through placement and repair. They are removed
 at the start of the tree step, together with their groups: the tree's new
@@ -544,6 +623,14 @@ cells belong to no group, and with the regions kept the legalizer pushed
 them to the regions' edges, up to 70 um from the registers that they clock,
 and the arrival spread reached 109 ps at SS (run 14). With the regions
 removed it is 48.2 ps (run 15). The soft blockages and the padding stay.
+The layout tool closes a region that holds cells to every other cell, so
+the guides leave the east of the south arm to the alignment network and
+stream out, the strip along the notch's vertical edge and the west arm
+above the corner to stream in, and the strip along the south edge below
+the southwest corner to the register port and the resets. With the
+sequencer's guide reaching the notch's edge, the pin registers and port
+buffers of the lower ``plane_in`` pins stood up to 40 um from their pins,
+behind port nets of up to 28 fF (run 31).
 
 Power grid
 ~~~~~~~~~~
@@ -582,38 +669,62 @@ Clock tree
 
 ``clk`` enters on the south edge at x = 61.6 and drives a root buffer
 (BUFx16f) and a tree of BUFx4, BUFx8 and BUFx12f buffers, all SLVT, routed
-on M4 to M7 and estimated on M5. Below the root stand eleven stage clock
+on M5 to M7 and estimated on M5. Below the root stand eleven stage clock
 gates (ICGx2), one for each freeze domain: the window banks (three gates),
 the alignment network, each lane, the update unit, the material table,
 stream in, stream out and the control unit. Each gate's enable comes from
 the freeze replica of its stage (``u_ctrl.freeze_*``), a flop loaded from
 the port flop ``ready_q`` as the freeze section says, OR the core reset.
-Below the stage gates stand the 1,160 enable clock gates that synthesis
-infers from register enables (584 in the update unit, 330 in the alignment
-network, 136 in stream in, 94 in stream out, 16 in control), and the
-registers and macros. ``reg_clk`` enters on the south edge at x = 8.9 and
+Below the stage gates stand the enable clock gates that synthesis infers
+from register enables (1,560), the 18 SRAM gates, and the registers and
+macros.
+
+Each SRAM gate (ICGx2, SLVT) drives one 25 fF macro clock pin, a net of a
+single sink that the tree builder does not buffer. An ICGx2 alone would
+give that pin about 188 ps of slew and 111 ps of delay at SS, so before the
+tree is built the flow puts one BUFx4 beside the pin, on the channel side,
+and moves the gate next to it. The gate's clock pin is then a sink of its
+stage's branch like a register's, and the pin sees the gate and the buffer
+on top, about 10 ps more than the median register. The flow then tries to
+tap each gate one tree level earlier, and keeps a tap only where it brings
+the macro pin nearer the registers' median arrival without moving the
+earliest or the latest register. On run 34 one tap passed that test, and
+the 18 macro pins arrived at 346.8 to 363.8 ps at SS after the tree,
+inside the registers' 336.3 to 364.2 ps. The macro inputs' 50 ps hold at
+FF is repaired with the gate in, by the same hold repair as every other
+input.
+
+Clock nets are routed on M5 to M7 only. Left to the signal layers, the
+leaf nets over the alignment network took M2 and M3, at about twice the
+resistance of M5, and that branch read 45 ps later at global routing than
+the tree builder's estimate, against 6 ps for the update unit's (run 27);
+the arrival spread at global routing fell from 79.5 to 59.7 ps on the same
+tree with the clock nets held to M5 to M7. ``reg_clk`` enters on the south edge at x = 8.9 and
 clocks the 87 flops of the register port and the scan lockup latch through
 its own small tree and seven enable gates.
 
 ===============================  ============  =====================  =====================
-figure                           aim           run 15 (release 1.0)   run 25
+figure                           aim           run 25 (release 2.0)   run 34
 ===============================  ============  =====================  =====================
-arrival spread at the core's     60 ps         48.2 ps at SS,         47.5 ps at SS,
-registers and SRAMs                            36.4 ps at FF          36.6 ps at FF
-port registers from their mean   35.7 ps       20.1 ps at SS          14.0 ps at SS
-tree slew at SS                  60 ps         101.1 ps worst,        58.1 ps worst,
-                                               11 pins over           0 pins over
-sink slew                        50 ps         46.7 ps at SS          46.8 ps at SS
-clock slew at sign-off (TT)      60 ps         32.0 ps                36.2 ps
-insertion delay of clk           none          262.7 to 310.9 ps SS   297.3 to 344.8 ps SS
-                                               173.5 to 209.8 ps FF   192.1 to 228.7 ps FF
-insertion delay of reg_clk       none          80.5 to 86.1 ps SS     69.0 to 71.6 ps SS
-                                               48.9 to 52.0 ps FF     41.2 to 42.6 ps FF
+arrival spread at the core's     60 ps         47.5 ps at SS,         43.6 ps at SS,
+registers and SRAMs                            36.6 ps at FF          26.9 ps at FF
+SRAM clock pins                  none          not measured           317.2 to 342.2 ps SS
+                                                                      208.3 to 221.8 ps FF
+port registers from their mean   35.7 ps       14.0 ps at SS          26.4 ps at SS
+tree slew at SS                  60 ps         58.1 ps worst,         71.3 ps worst,
+                                               0 pins over            17 pins over
+sink slew                        50 ps         46.8 ps at SS          49.2 ps at SS
+clock slew at sign-off (TT)      60 ps         36.2 ps                33.3 ps
+insertion delay of clk           none          297.3 to 344.8 ps SS   313.2 to 356.8 ps SS
+                                               192.1 to 228.7 ps FF   204.7 to 231.6 ps FF
+insertion delay of reg_clk       none          69.0 to 71.6 ps SS     73.7 to 76.7 ps SS
+                                               41.2 to 42.6 ps FF     46.1 to 47.8 ps FF
 ===============================  ============  =====================  =====================
 
 The tree is built after placement with the placement regions removed, with
-sinks clustered in groups of at most 12 within 25 um, and a buffer on every
-80 um of tree wire, so that no pin of the tree waits behind a long branch.
+sinks clustered in groups of at most 12 within 25 um, a buffer on every
+80 um of tree wire, so that no pin of the tree waits behind a long branch,
+and a slew limit of 55 ps in the tree builder's own estimate.
 Without that buffer distance, release 1.0 left eleven pins, buffer inputs
 and gate outputs behind the alignment network's gates, at 60.2 to
 101.1 ps; growing those gates after the tree met the aim too but widened
@@ -624,5 +735,8 @@ both grades (the project's timing report of the freeze and broadcast
 paths).
 After routing, the ECO step balances the routed tree toward an aim of
 55 ps in the flow's own measure, and keeps its edits only if their reroute
-stays free of slew, capacitance and slack misses; on run 25 the flow's
-spread was 50.0 ps, and the step made no edit.
+stays free of slew, capacitance and slack misses; on run 34 the flow's
+spread was 45.8 ps, and the step made no edit. The tree of run 34 misses
+its 60 ps slew aim at 17 pins, up to 71.3 ps at the inputs of the third
+level below lane 1's stage gate, although the tree builder met its 55 ps
+limit in its own estimate.

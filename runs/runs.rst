@@ -40,6 +40,14 @@ run  LANES    side (um)  reached    WNS     TNS    hold WNS  DRC    overfl  area
 24   2        293.76     routing    -28.2   -189   +3.7      0      .       13,818  R13
 25   2        293.76     final      +0.1    0      +6.8      0      .       13,886  R13, R14
 26   2        293.76     final      +0.1    0      +6.8      0      .       13,886  R15
+27   2        293.76     glob. rt.  -113.4  -6566  -6.2      .      0       13,886  R17
+28   2        293.76     final      +2.8    0      +6.9      0      0       13,995  R17
+29   2        293.76     final      +7.6    0      +5.7      0      0       13,995  R17
+30   2        293.76     final      +7.6    0      +4.6      0      0       14,420  R17
+31   2        293.76     final      +8.6    0      +5.5      0      0       14,420  R17
+32   2        293.76     final      +9.0    0      +7.1      0      0       14,420  R17
+33   2        293.76     final      +8.9    0      +7.1      0      0       14,420  R17
+34   2        293.76     final      +3.7    0      +5.8      0      0       14,420  R17, R18
 ===  =======  =========  =========  ======  =====  ========  =====  ======  ======  ==========
 
 From run 17 on, the layout is built with the core clock at 0.625 ns and
@@ -51,6 +59,19 @@ each. Overflow was not recorded from run 17 on. Run 26 is the clean build of
 commit 060cf9a, release 2.0, from an empty build folder: every DEF from
 placement on, the netlist, SPEF, GDS, LEF and Liberty models equal run
 25's byte for byte.
+
+Run 27 is run 25's netlist placed under the guides of the lanes and the
+update unit, with its tree, routed globally and timed before the routing
+step's repair; it was not routed in detail. Runs 28 to 33 carry the SRAM
+clock gates and the enabled capture registers and write copies, runs 30 to
+33 also the update unit's pipelines loading on valid. Run 31 keeps the
+input port buffers from repair, run 32 moves the sequencer's guide off the
+notch's edge, and run 33 is run 32 from the ECO on with two more batches
+of threshold recovery. Run 34 widens the sequencer's guide again, which
+run 33 had packed to 75.4% against its 75% budget, and builds the tree to
+a 55 ps slew limit. Overflow is again
+recorded from run 27 on: a global route that ends over capacity stops the
+flow, so a run that routed has none.
 
 Run 8 stopped in legalization. Runs 7 to 9 and 12 ran at six threads.
 Run 12 is the clean build of commit 53867d0, run 13 that of commit

@@ -1,19 +1,19 @@
 name,figure,value
 ewt_tile,bench_cycles,39507
 ewt_tile,bench_rate_pct,124.18
-ewt_tile,cell_area_um2,17252.1
+ewt_tile,cell_area_um2,17971.3
 ewt_tile,core_area_um2,83775.5
 ewt_tile,die_area_um2,86294.9
 ewt_tile,excepted_endpoints,336
 ewt_tile,exceptions,11
-ewt_tile,hold_slack_ns,0.006985
+ewt_tile,hold_slack_ns,0.005886
 ewt_tile,max_delays_ns,0.714
 ewt_tile,period_ns,0.714
-ewt_tile,power_mw,162.653
-ewt_tile,setup_slack_ns,0.09772
-ewt_tile,synth_cells,87759
-ewt_tile,timed_endpoints,103210
-ewt_tile,wire_length_um,1.16847e+06
+ewt_tile,power_mw,107.316
+ewt_tile,setup_slack_ns,0.098927
+ewt_tile,synth_cells,93555
+ewt_tile,timed_endpoints,104084
+ewt_tile,wire_length_um,1.2374e+06
 ewt_tile-1g60,bench_cycles,39496
 ewt_tile-1g60,bench_rate_pct,124.21
 ewt_tile-1g60,cell_area_um2,17252.1
