@@ -26,20 +26,18 @@ empty build folder) was not run on this layout.
 Verdicts
 --------
 
-The 0.714 ns configuration ended SIGNOFF PASS with recording:
+Both configurations ended SIGNOFF PASS with recording. At 0.714 ns:
 
 ::
 
     SIGNOFF PASS ewt_tile: 30 passed; not applicable: frozen, antenna, levels, record
 
 The 0.625 ns configuration, run with recording after a first attempt was
-stopped when the machine ran out of memory, had passed every check up to
-routing when this record was written (lock, rebuilt, placement, size,
-design, structure, grid, crossings, equiv, lvs, coverage, bench,
-electrical, parasitics, slack, corners, power, ir, macros,
-rtl, routing); the DRC deck, the gate-level simulation, the mutants and the
-remaining items were still running, so its rows of ``runs/signoff.csv``
-are still those of release 2.0 (R14).
+stopped when the machine ran out of memory, also ended SIGNOFF PASS:
+
+::
+
+    SIGNOFF PASS ewt_tile-1g60: 30 passed; not applicable: frozen, antenna, levels, record
 
 =============================  ======================  ======================
 figure                         0.714 ns                0.625 ns
@@ -48,10 +46,10 @@ setup slack, SS                +98.9 ps                +9.9 ps
 hold slack, worst corner       +5.9 ps at FF           +5.9 ps at FF
 power on the streaming window  107.32 mW (goal 120)    116.13 mW (goal 130)
 static drop, VDD / VSS         1.75% / 1.11%           1.98% / 1.24%
-mutants                        29 of 30, 17 of 20      running
-coverage, lines / branches     99.2% / 99.2%           running
-DRC deck                       0 errors on 180 of      running
-                               900 windows
+mutants                        29 of 30, 17 of 20      29 of 30, 17 of 20
+coverage, lines / branches     99.2% / 99.2%           99.2% / 99.2%
+DRC deck                       0 errors on 180 of      0 errors on 180 of
+                               900 windows             900 windows
 synthesized cells              93,555                  93,555
 =============================  ======================  ======================
 
