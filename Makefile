@@ -69,7 +69,7 @@ $(STAMP_DIR)/cts: $(RESULTS_DIR)/3_place.odb FORCE
 $(STAMP_DIR)/route: $(RESULTS_DIR)/4_cts.odb FORCE
 	$(call stamp,$(RESULTS_DIR)/4_cts.odb $(FLOW_COMMON) flow/route.tcl,$(shell $(call settings_through,routing)))
 $(STAMP_DIR)/eco: $(RESULTS_DIR)/5_route.odb FORCE
-	$(call stamp,$(RESULTS_DIR)/5_route.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_balance.tcl,$(shell $(call settings_through,eco)))
+	$(call stamp,$(RESULTS_DIR)/5_route.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_balance.tcl flow/clock_split.tcl,$(shell $(call settings_through,eco)))
 $(STAMP_DIR)/final: $(RESULTS_DIR)/$(FINAL_FROM).odb FORCE
 	$(call stamp,$(RESULTS_DIR)/$(FINAL_FROM).odb $(FLOW_COMMON) flow/final.tcl,$(shell $(call settings_through,views)))
 

@@ -44,7 +44,7 @@ endef
 .PHONY: check-clock-slew check-clock-slew-fail check-timing-groups check-timing-groups-fail
 # one check at a time, each keeps to its own thread count
 .NOTPARALLEL: check-own check-own-fail
-check-own: check-reset-x check-slvt check-skew check-clock-slew check-timing-groups
+check-own: check-reset-x check-slvt check-skew check-clock-slew clock-slew-aim check-timing-groups
 check-own-fail: check-reset-x-fail check-slvt-fail check-skew-fail check-clock-slew-fail check-timing-groups-fail
 
 # SLVT share of the logic cells
@@ -80,17 +80,12 @@ check-clock-slew-fail: $(LAYOUT_DEF) $(LAYOUT_SPEF) tests/cases/clock_slew_tight
 	@$(call check_must_fail,clock_slew_bad,$(CHECK_LAYOUT) TIMING_EXTRA_SDC=tests/cases/clock_slew_tight.sdc \
 	  TIMING_CORNER=SS SDC_MODE=func,checks/clock_slew.tcl,^FAIL clock_slew: clk rise at SS)
 
-# The SDC sets no clock-path limit, so the check above has nothing to hold. This report holds the tree
-# to the tree builder's own slew aim at SS, and prints the pins over it; it judges nothing.
+# The SDC sets no clock-path limit, so the check above has nothing to hold. This one holds the tree to
+# its slew aim at SS (clock_slew_aim in the flow settings), at every cell and sink pin, and fails over it.
 .PHONY: clock-slew-aim
 clock-slew-aim: $(LAYOUT_DEF) $(LAYOUT_SPEF) tests/cases/clock_slew_aim.sdc
-	@mkdir -p $(CHECKS_DIR)
-	@env FLOW_HOME=$(FLOW_HOME) $(CHECK_LAYOUT) TIMING_EXTRA_SDC=tests/cases/clock_slew_aim.sdc TIMING_CORNER=SS SDC_MODE=func \
-	  $(CHECK_TOOL) checks/clock_slew.tcl > $(CHECKS_DIR)/clock_slew_aim.log 2>&1; \
-	grep -E '^(PASS|FAIL) |^  ' $(CHECKS_DIR)/clock_slew_aim.log | head -24; \
-	grep -qE '^(PASS|FAIL) clock_slew: clk rise' $(CHECKS_DIR)/clock_slew_aim.log && \
-	grep -qE '^(PASS|FAIL) clock_slew: clk fall' $(CHECKS_DIR)/clock_slew_aim.log || \
-	{ echo "clock-slew-aim: no verdict for both edges, see $(CHECKS_DIR)/clock_slew_aim.log"; exit 1; }
+	@$(call check_run,clock_slew_aim,$(CHECK_LAYOUT) TIMING_EXTRA_SDC=tests/cases/clock_slew_aim.sdc \
+	  TIMING_CORNER=SS SDC_MODE=func,checks/clock_slew.tcl)
 
 # worst slack of the freeze and broadcast paths, at each speed grade's period
 check-timing-groups: $(LAYOUT_DEF) $(LAYOUT_SPEF)

@@ -77,6 +77,42 @@ proc misses {} {
   }
   return $count
 }
+# Clock nets whose loads exceed the tree's slew aim on extracted parasitics get stronger drivers, or are
+# split, before the balancing, which then sees the branches as they stand. The edits are routed and
+# extracted, and taken back, wiring and parasitics too, unless they leave fewer nets over the limit and no
+# new slew or capacitance miss.
+source flow/clock_split.tcl
+set split_limit [expr {$clock_slew_aim - $clock_split_margin}]
+for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
+  set over [split_candidates $split_limit]
+  if {![llength $over]} {
+    puts [format "eco: no clock net over %.1f ps at its loads" $split_limit]
+    break
+  }
+  set misses_before [electrical_misses]
+  set before [net_pins]
+  edit_round_begin
+  remove_fillers
+  global_route -start_incremental
+  set edited [split_clock_nets $split_limit]
+  detailed_placement
+  keep_clock_nets_on $clock_route_layers
+  route_changes $before 5_eco_slew_$round
+  extract
+  set left [split_candidates $split_limit]
+  set kept [expr {[llength $edited] > 0 && [llength $left] < [llength $over] && [electrical_misses] <= $misses_before}]
+  puts [format "eco: clock slew round %d: %d clock nets over %.1f ps, %d edited, %d left over, %d slew and capacitance misses, setup %.1f ps, hold %.1f ps%s" \
+    $round [llength $over] $split_limit [llength $edited] [llength $left] [electrical_misses] [worst_slack -max] [worst_slack -min] \
+    [expr {$kept ? "" : "; the edits are taken back"}]]
+  foreach entry $left { puts [format "eco: %s still reaches %.1f ps" {*}$entry] }
+  edit_round_end $kept
+  if {!$kept} {
+    extract
+    break
+  }
+}
+report_clock_figures 5_eco_slew
+
 # The spread of the clock arrival is narrowed on extracted parasitics; the edits are routed and extracted
 # before any timing repair, so that the repair sees the tree as it stands. The rerouted nets can come out
 # longer; where they break a limit or slack, the whole step is taken back, wiring and parasitics too, since
@@ -131,8 +167,16 @@ if {[llength $bare_ports]} {
 }
 
 # Each round of repair is routed and extracted before the next is judged, since the new wires can miss
-# again where the repair took them for shorter.
-for {set round 1} {[misses] > 0 && $round <= $repair_rounds} {incr round} {
+# again where the repair took them for shorter. A hold slack under the repair's margin also starts a round:
+# the clock slew repair moved branches of a lane's tree by a few ps, and scan paths between neighbours on
+# them came to +2.0 ps at FF (run 35).
+proc hold_short {} {
+  foreach corner [dict keys $::corners] {
+    if {[worst_slack -min -corner $corner] < $::hold_margin} { return 1 }
+  }
+  return 0
+}
+for {set round 1} {([misses] > 0 || [hold_short]) && $round <= $repair_rounds} {incr round} {
   set before [net_pins]
   remove_fillers
   global_route -start_incremental

@@ -1,2 +1,2 @@
-# the clock tree builder's slew aim (clock_max_slew in the flow settings) as a clock-path limit, for a report
+# the clock tree's slew aim at SS (clock_slew_aim in the flow settings) as a clock-path limit
 set_max_transition -clock_path 60 [get_clocks clk]
