@@ -309,8 +309,10 @@ itself was read again for what it left open (H1 to H3).
 Review of the power work
 ------------------------
 
-The plan of the power work was reviewed before it began (P1 to P4), and
-release 2.0 was read again for what it left to that work (J1 to J3).
+The plan of the power work was reviewed before it began (P1 to P4),
+release 2.0 was read again for what it left to that work (J1 to J3), and
+the first signed-off layout of the power work, run 34, for what its own
+checks left (J4).
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +334,8 @@ release 2.0 was read again for what it left to that work (J1 to J3).
        only where no register moves. The macro inputs' hold is repaired
        with the gate in.
      - clock skew check at SS and FF with the 18 macro pins among the
-       sinks; ``make clock-slew-aim``; hold at FF in sign-off; R17
+       sinks; ``make clock-slew-aim`` (missed on run 34, met on run 35,
+       J4); hold at FF in sign-off; R17, R19
    * - P2
      - Half of the workload is configuration, in which every SRAM is
        clocked and idle, so the power targets on the whole-workload
@@ -382,3 +385,15 @@ release 2.0 was read again for what it left to that work (J1 to J3).
        compares with the committed ones.
      - ``make check-handoff``: each shift model against the netlist's
        port slack; ``check-handoff-fail``
+   * - J4
+     - Run 34's routed tree missed the 60 ps slew aim at SS at 17 pins, up
+       to 71.3 ps at the ten buffers below lane 1's stage gate, whose root
+       buffer drove 43 fF of wire over 105 um; the tree builder had met its
+       own 55 ps limit in its estimate.
+     - moderate
+     - The ECO grows the driver of each clock net over 58 ps on extracted
+       parasitics, or splits a net of four loads or more where the largest
+       driver cannot reach it, and keeps a round only where fewer nets stay
+       over. A hold slack under the repair margin starts a repair round.
+     - ``make clock-slew-aim``, now judged and part of ``check-own``
+       (57.7 ps worst on run 35); R19

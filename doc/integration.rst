@@ -12,8 +12,9 @@ specification (section Floorplan, power grid and clock tree).
 The tile has two speed grades on one layout: the specification's 1.40 GHz
 (0.714 ns) and 1.60 GHz (0.625 ns). The layout is the same at both, so the
 outline, pins, clock tree, hold figures and timing models are the same; the
-late margins, power and drop differ. Every figure below is that of run 34,
-the layout of the power work, which was signed off at both grades in R18.
+late margins, power and drop differ. Every figure below is that of run 35,
+the layout of the power work with the clock slew repair, which was signed
+off at both grades in R19.
 The figures come from its sign-off runs and from the project's own checks
 on the same build. The SRAM macros have typical views only, so every
 figure that depends on their timing or power is an estimate.
@@ -150,7 +151,7 @@ Clocks
 at 100 MHz, asynchronous to it. The tile's own trees give these insertion
 delays from the clock pin to the register and SRAM clock pins, with
 extracted parasitics and without the derates (project's clock skew check,
-run 34). They are the same at both grades:
+run 35). They are the same at both grades:
 
 ===========  ======  ==============  ==============  ======================
 clock        corner  earliest (ps)   latest (ps)     sinks
@@ -162,14 +163,14 @@ clock        corner  earliest (ps)   latest (ps)     sinks
 ===========  ======  ==============  ==============  ======================
 
 Each SRAM's clock passes its own clock gate and one buffer beside the pin.
-The 18 SRAM clock pins see 317.2 to 342.2 ps at SS and 208.3 to 221.8 ps
+The 18 SRAM clock pins see 325.4 to 351.0 ps at SS and 211.5 to 225.9 ps
 at FF, inside the registers' span. An SRAM's clock pin rises only at an
 edge where its chip enable is high.
 
 The tree puts a buffer on every 80 um of its wire, which lengthens the
 insertion delay. The port budgets count from the mean clock arrival at the
-port registers, which sign-off gives as 322.0 ps at SS and 211.1 ps at FF
-for ``clk``, and 72.8 ps and 45.6 ps for ``reg_clk`` (R18).
+port registers, which sign-off gives as 323.3 ps at SS and 211.8 ps at FF
+for ``clk``, and 72.8 ps and 45.6 ps for ``reg_clk`` (R19).
 The top level balances its clock to the router and to the tile so that
 the router's clock arrives with the tile's mean port arrival, since each
 stream budget is 250 ps on either side of it at both grades. The Liberty
@@ -241,12 +242,12 @@ Hold on the stream inputs
 Every stream input is taken by a register beside its pin, and the layout
 keeps 10 ps more hold margin on those inputs than the rest of the tile. In
 the flow's final timing at FF, with the constraints alone, the worst hold
-slack of each stream input is ``plane_in_tdata`` +20.6 ps,
-``plane_in_tlast`` +33.1 ps, ``plane_in_tvalid`` +32.6 ps and
-``plane_out_tready`` +30.9 ps (``scripts/stream_hold.tcl``, run 34),
+slack of each stream input is ``plane_in_tdata`` +30.0 ps,
+``plane_in_tlast`` +33.9 ps, ``plane_in_tvalid`` +33.4 ps and
+``plane_out_tready`` +35.9 ps (``scripts/stream_hold.tcl``, run 35),
 against +3.8 ps on ``plane_out_tready`` in release 1.0. The worst hold at
-sign-off, +5.9 ps at FF, is inside the update unit, on the scan input of
-a multiplier's result register. The router side must still hold each
+sign-off, +7.7 ps at FF, is inside lane 1, on the scan input of an adder's
+sum register. The router side must still hold each
 stream input until the tile's mean port arrival at every corner, and the
 top level should time these paths flat with both blocks' parasitics,
 since flat timing can read a block's hold a few ps worse than the block
@@ -271,15 +272,17 @@ the same windows (R16) are given beside this layout's:
 window             1.40 GHz      1.40 GHz      1.60 GHz      1.60 GHz
                    (mW)          release 2.0   (mW)          release 2.0
 =================  ============  ============  ============  ============
-streaming          107.32        172.58        116.13        190.60
-whole workload     90.07         162.65        95.15         178.46
-idle               71.26         151.51        .             166.52
+streaming          107.42        172.58        116.25        190.60
+whole workload     90.16         162.65        95.25         178.46
+idle               71.33         151.51        75.05         166.52
 =================  ============  ============  ============  ============
 
 Both project targets on the streaming window are met, at most 120 mW at
-1.40 GHz and 130 mW at 1.60 GHz. The idle window at 1.60 GHz was not
-measured on this layout (R18). By group on the whole workload, the SRAM
-macros with their stated power:
+1.40 GHz and 130 mW at 1.60 GHz. The idle tile still draws 71.33 and
+75.05 mW, of which 42.0 mW is the SRAMs' stated power and 14.50 and
+16.52 mW the clock tree and gates, since the stage gates stay open while no
+pass runs. By group on the whole workload, the SRAM macros with their
+stated power:
 
 ======================  ============  ============  ============  ============
 group                   1.40 GHz      1.40 GHz      1.60 GHz      1.60 GHz
@@ -287,17 +290,17 @@ group                   1.40 GHz      1.40 GHz      1.60 GHz      1.60 GHz
 ======================  ============  ============  ============  ============
 SRAM macros             47.43         109.81        47.66         119.19
 sequential              16.92         23.06         18.96         26.07
-clock tree and gates    15.15         18.56         17.23         21.19
-combinational           10.56         11.21         11.31         12.01
-total                   90.07         162.65        95.15         178.46
+clock tree and gates    15.22         18.56         17.30         21.19
+combinational           10.58         11.21         11.33         12.01
+total                   90.16         162.65        95.25         178.46
 ======================  ============  ============  ============  ============
 
 The SRAM macros fall most, because each macro's clock now rises only at
 an edge where its chip enable is high. On the whole workload at 1.60 GHz
-the power check gives 32.60 mW internal, 17.84 mW switching and 2.72 mW
+the power check gives 32.66 mW internal, 17.87 mW switching and 2.72 mW
 leakage in the standard cells and the macros' Liberty, and the rest of the
 total is the SRAMs' stated power. The workload lasts 61,777.4 ns at
-1.40 GHz and 57,608.9 ns at 1.60 GHz, and takes 5,564 and 5,482 nJ,
+1.40 GHz and 57,608.9 ns at 1.60 GHz, and takes 5,570 and 5,487 nJ,
 against 10,048 and 10,281 nJ in release 2.0. The hand-off timing session
 (``make check-handoff``) prints the leakage of the hand-off netlist at SS
 and FF. The SRAMs' part of it, 2.320 mW, is that of their typical view at
@@ -317,20 +320,21 @@ with its bumps or its own M9 or upper grid, anywhere along them.
 The tile's static drop was analysed with bumps of each rail 43.2 um apart
 in both directions (VDD bumps at x = 18.36 + 43.2 i, VSS at 7.56 + 43.2 i),
 each fed over the M9 strap under its 16 um pad at five points 4 um apart,
-at the power of the streaming window (R18):
+at the power of the streaming window (R19):
 
 =========  ================  ================  ======================
 grade      VDD               VSS               share left to the top
 =========  ================  ================  ======================
-1.40 GHz   1.75% (12.2 mV)   1.11% (7.8 mV)    1.25% VDD, 1.89% VSS
-1.60 GHz   1.98% (13.9 mV)   1.24% (8.7 mV)    1.02% VDD, 1.76% VSS
+1.40 GHz   1.75% (12.3 mV)   1.11% (7.8 mV)    1.25% VDD, 1.89% VSS
+1.60 GHz   1.98% (13.9 mV)   1.26% (8.8 mV)    1.02% VDD, 1.74% VSS
 =========  ================  ================  ======================
 
 The drops of the levels add, so of the 3% per rail the top level's grid and
 bumps may take only the share in the last column at the tile's supply
 pins. At both grades the worst VDD drop is at a clock buffer in the south
-arm, just below the notch (165.8, 144.5 um), and the worst VSS drop near
-the southwest corner (39.0, 17.3 um). Release 2.0 took 1.90% and 1.63% at
+arm, just below the notch (165.8, 144.5 um), and the worst VSS drop at
+the root buffer below lane 1's stage gate (119.6, 117.2 um), a BUFx24 since
+the clock slew repair. Release 2.0 took 1.90% and 1.63% at
 1.40 GHz and 2.06% and 1.84% at 1.60 GHz on the same window (R16), its worst VDD drop at a window SRAM, whose clock power the clock
 gates now remove at every edge without an access. The grid is that of
 release 2.0. Denser M7 straps would take signal tracks over the alignment
@@ -394,16 +398,16 @@ at either corner. ``make check-handoff`` loads only the hand-off netlist,
 SPEF and one mode's SDC with the kit's and the SRAMs' Liberty into a fresh
 timing session per mode and corner, and requires the worst setup and hold
 slack to equal the flow's final timing within 1 ps. The flow's final
-timing of run 34 is:
+timing of run 35 is:
 
 ======  ======  ================  ================  ===============
 mode    corner  setup WNS at 714  setup WNS at 625  hold WNS (ps)
                 (ps)              (ps)
 ======  ======  ================  ================  ===============
-func    SS      +92.7             +3.7              +16.5
-func    FF      +234.1            +145.1            +5.8
-shift   SS      +254.7            +165.7            +16.5
-shift   FF      +488.9            +399.9            +5.8
+func    SS      +92.7             +3.7              +22.0
+func    FF      +239.0            +150.0            +7.9
+shift   SS      +254.7            +165.7            +22.0
+shift   FF      +488.9            +399.9            +7.9
 ======  ======  ================  ================  ===============
 
 The shift mode's setup differs between the grades because its paths between
@@ -412,7 +416,7 @@ the clocks are bounded by a maximum delay of one core period.
 These are the flow's figures, with the flow's extraction of the routed
 metal for both corners. Sign-off extracts the routed metal itself, also
 with one set of rules for both corners, and its own timer gives +98.9 ps
-setup at SS at 0.714 ns and +5.9 ps hold at FF (R18).
+setup at SS at 0.714 ns and +7.7 ps hold at FF (R19).
 
 In the same session the check counts each port delay from the clock pin,
 with the reference register's clock arrival added in, since a model has

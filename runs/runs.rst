@@ -48,6 +48,7 @@ run  LANES    side (um)  reached    WNS     TNS    hold WNS  DRC    overfl  area
 32   2        293.76     final      +9.0    0      +7.1      0      0       14,420  R17
 33   2        293.76     final      +8.9    0      +7.1      0      0       14,420  R17
 34   2        293.76     final      +3.7    0      +5.8      0      0       14,420  R17, R18
+35   2        293.76     final      +3.7    0      +7.9      0      0       14,420  R19
 ===  =======  =========  =========  ======  =====  ========  =====  ======  ======  ==========
 
 From run 17 on, the layout is built with the core clock at 0.625 ns and
@@ -69,7 +70,9 @@ input port buffers from repair, run 32 moves the sequencer's guide off the
 notch's edge, and run 33 is run 32 from the ECO on with two more batches
 of threshold recovery. Run 34 widens the sequencer's guide again, which
 run 33 had packed to 75.4% against its 75% budget, and builds the tree to
-a 55 ps slew limit. Overflow is again
+a 55 ps slew limit. Run 35 is run 34 from the ECO on, with the repair of
+the tree's slew on the routed parasitics and a hold round under the
+repair's margin (R19). Overflow is again
 recorded from run 27 on: a global route that ends over capacity stops the
 flow, so a run that routed has none.
 
