@@ -535,7 +535,7 @@ the guides took the worst slack at global routing, before repair, from
 -6.6 ns, with no overflow either way, although the placement's own
 estimate read them worse (run 27). Each lane now lies in one connected
 area of the lanes' guide, side by side between the network and the update
-unit (run 34: lane 0 to the west, lane 1 to the east).
+unit (runs 34 and 35: lane 0 to the west, lane 1 to the east).
 
 Pins
 ~~~~
@@ -688,7 +688,7 @@ stage's branch like a register's, and the pin sees the gate and the buffer
 on top, about 10 ps more than the median register. The flow then tries to
 tap each gate one tree level earlier, and keeps a tap only where it brings
 the macro pin nearer the registers' median arrival without moving the
-earliest or the latest register. On run 34 one tap passed that test, and
+earliest or the latest register. On runs 34 and 35 one tap passed that test, and
 the 18 macro pins arrived at 346.8 to 363.8 ps at SS after the tree,
 inside the registers' 336.3 to 364.2 ps. The macro inputs' 50 ps hold at
 FF is repaired with the gate in, by the same hold repair as every other

@@ -49,6 +49,7 @@ run  LANES    side (um)  reached    WNS     TNS    hold WNS  DRC    overfl  area
 33   2        293.76     final      +8.9    0      +7.1      0      0       14,420  R17
 34   2        293.76     final      +3.7    0      +5.8      0      0       14,420  R17, R18
 35   2        293.76     final      +3.7    0      +7.9      0      0       14,420  R19
+36   2        293.76     final      +3.7    0      +7.9      0      0       14,420  R20
 ===  =======  =========  =========  ======  =====  ========  =====  ======  ======  ==========
 
 From run 17 on, the layout is built with the core clock at 0.625 ns and
@@ -72,7 +73,10 @@ of threshold recovery. Run 34 widens the sequencer's guide again, which
 run 33 had packed to 75.4% against its 75% budget, and builds the tree to
 a 55 ps slew limit. Run 35 is run 34 from the ECO on, with the repair of
 the tree's slew on the routed parasitics and a hold round under the
-repair's margin (R19). Overflow is again
+repair's margin (R19). Run 36 is the clean build of commit b454ac2,
+release 3.0, from an empty build folder: every DEF from placement on, the
+netlist, SPEF, GDS, LEF and Liberty models equal run 35's byte for byte.
+Overflow is again
 recorded from run 27 on: a global route that ends over capacity stops the
 flow, so a run that routed has none.
 

@@ -11,14 +11,15 @@ derivative lanes, with two speed grades on one layout: the specification's
 
 ![floorplan](runs/layout.png)
 
-The picture is the floorplan of run 34, the layout of the power work
-signed off at both grades (R18), written by `make picture`
-(`scripts/floorplan_picture.py`) from its final DEF: the five south and
-three north window banks with their channels, the material SRAMs on the
-west edge, the standard cells coloured by unit, the pins by bus, and the
-notch at the northeast left for the router. The alignment network, the
-lanes and the update unit stand along the data flow in the south arm, the
-sequencer at the inner corner. Wiring is left out.
+The picture is the floorplan of release 3.0, drawn by
+`scripts/floorplan_picture.py` (the command of `make picture`) from the
+final DEF of the clean release build of commit b454ac2 (run 36, R20),
+which equals that of run 35: the
+five south and three north window banks with their channels, the material
+SRAMs on the west edge, the standard cells coloured by unit, the pins by
+bus, and the notch at the northeast left for the router. The alignment
+network, the lanes and the update unit stand along the data flow in the
+south arm, the sequencer at the inner corner. Wiring is left out.
 
 ## Releases
 
@@ -37,51 +38,62 @@ to commit c81de60, add testbenches to the landing checks, formal proofs of survi
 a corrected must-fail target and records, and change nothing that the
 layout or the sign-off reads.
 
-The power work that follows release 2.0 cuts the tile's power while it
-streams by about a third at both grades, on the same outline, macros,
-pins, function and lane count (R16 to R18). Its layout, run 34, is signed
-off at both grades with recording, but it is not yet a release: the clean
-release build has not been run on it, and the tree's slew aim is missed
-(see Status).
+Release 3.0 is commit b454ac2, the power work: the same outline, macros,
+pins, supply pins, function, lane count and grades as release 2.0, with
+the RTL of commit 5b106a7 (SRAM clock gates and enabled registers) and the
+layout of run 35 (R16 to R19). It cuts the tile's power on the streaming
+window of the workload from 172.58 to 107.42 mW at 1.40 GHz and from
+190.60 to 116.25 mW at 1.60 GHz, under the project's targets of 120 and
+130 mW. A clean `make signoff SIGNOFF_ARGS=--release` of it from an empty
+build folder ended SIGNOFF PASS at both grades (31 passed each) in
+130 minutes, with every figure equal to `runs/signoff.csv`, every own
+check passing and the layout equal to run 35's byte for byte (run 36,
+record R20). The items of the power work that it leaves open are listed
+under Known weaknesses: placed timing, the growth of the clock spread
+after the tree, idle gating, the ungated coefficient and stage registers,
+and the thin setup margin at 1.60 GHz. The commits after it add the
+records, documents and picture, and change nothing that the layout or the
+sign-off reads.
 
 ## Status
 
 The table gives each target of the specification, and the project's power
-targets, against run 34 at each grade, the layout of the power work. The
-sign-off figures come from the whole sign-off runs of R18 with recording
+targets, against run 35 at each grade, the layout of release 3.0. The
+sign-off figures come from the whole sign-off runs of R19 with recording
 (`runs/signoff.csv`), the own-check figures from `make check-own
-check-floorplan scan-sim check-handoff clock-slew-aim` on the same build.
+check-floorplan scan-sim check-handoff` on the same build.
 `signoff/pending` is empty. The figures rest on typical-only SRAM views and
 are estimates.
 
 | target | specification | 1.40 GHz (0.714 ns) | 1.60 GHz (0.625 ns) | run |
 |---|---|---|---|---|
-| core clock, SS setup | 21 ps uncertainty, 5% OCV | +98.9 ps slack (sign-off) | +9.9 ps slack (sign-off); +3.7 ps in the flow | run 34, R18 |
-| hold at SS, TT and FF | 8 ps uncertainty | +5.9 ps worst, at FF (sign-off) | +5.9 ps worst, at FF (sign-off) | run 34, R18 |
-| stream input hold at FF | at least +10 ps (release 2.0 aim) | +20.6 ps worst (plane_in_tdata), plane_out_tready +30.9 ps, in the flow's final timing (`scripts/stream_hold.tcl`) | the same | run 34 |
-| shift mode at 100 MHz | met | met (sign-off, both modes timed) | met | run 34, R18 |
-| freeze and broadcast timing report (acceptance) | positive slack at SS and FF | freeze +184.7 / +134.7 ps (setup / hold) at SS, +342.4 / +56.6 at FF; broadcast +144.3 / +42.3 at SS, +383.8 / +20.3 at FF | freeze +95.7 / +134.7 ps at SS, +253.4 / +56.6 at FF; broadcast +55.3 / +42.3 at SS (+9.2 in release 2.0), +294.8 / +20.3 at FF | run 34, own check |
-| sustained rate (acceptance) | 98% of ideal scaled by ready duty, bit-exact | 124.18% of the scaled ideal, bit-exact, 39,507 cycles | 124.21% of the scaled ideal, bit-exact, 39,496 cycles | bench workload, R18 |
-| power on the streaming window | at most 120 mW at 1.40 GHz, 130 mW at 1.60 GHz (the project's targets, goals of each grade) | 107.32 mW at TT, goal met; 172.58 mW in release 2.0 on the same window | 116.13 mW at TT, under the 130 mW goal; 190.60 mW in release 2.0 on the same window | run 34, R16, R18 |
-| power on the whole workload | (reported) | 90.07 mW at TT, against 162.65 mW in release 2.0 | 95.15 mW at TT, against 178.46 mW | run 34, R18 |
-| cells | about 83,000; up to about 110,000 signed off in one level | 93,555 synthesized at LANES = 2 (sign-off); 111,354 placed with taps, tree and repair | the same | run 34 |
-| starting utilization | 62% | 62.9% of the L core, side 293.76 um | the same | run 34, own check |
-| region density | alignment network and lanes at most 73%, the rest 75%, of each region's free area | at placement: alignment network 57.7%, lanes 60.9% and 58.8%, update unit 62.8% (padded, at most 73%); control 69.2%, stream in 48.9%, stream out 72.5% (at most 75%) | the same | run 34, own check |
-| cells without function | none | 0 cells drive nothing | the same | run 34, own check |
-| outline | L, fixed at RTL freeze | 86,294.9 um2 bounding square, at most 86,295.0 (locked goal) | the same | run 34, R18 |
-| pin edges | plane-in on the notch's vertical edge, plane-out on its horizontal edge, register port and scan on the south edge | as specified, 0 ports off their edge | the same | run 34, own check |
-| bit-exact result | every beat | 12 bench runs pass | 12 bench runs pass | R18 |
-| clock skew | 60 ps | 43.6 ps spread at SS, 26.9 ps at FF, the 18 SRAM clock pins among the sinks | the same | run 34, own check |
-| port register skew | 35.7 ps from the mean | 26.4 ps at SS (sign-off) | 26.4 ps, against 31.25 ps at this grade (sign-off) | run 34, R18 |
-| clock-path slew at SS | the tree's aim 60 ps | missed: 71.3 ps worst, 17 pins over, below lane 1's stage gate (`make clock-slew-aim`; 0 pins over in release 2.0) | the same | run 34, own report |
-| SLVT share | at most 28% | 24.36% | the same | run 34, own check |
-| reset state | no unknown control output | passes, RTL and netlist | the same | run 34, own check |
-| router DRC | none | 0 markers on the whole die | the same | run 34 |
-| DRC deck | no error class beyond a stock block's | passes on 180 of the die's 900 windows of 10 um, the sample that the sign-off command takes at this size; 202,752 markers in 15 rules that stock blocks break too, not judged; the SRAMs are black boxes | the same | run 34, R18 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | R18 |
-| coverage | 90% lines and branches | 99.2% and 99.2% | 99.2% and 99.2% | R18 |
-| IR drop at the streaming window's power | 3% per rail | 1.75% VDD, 1.11% VSS (sign-off) | 1.98% VDD, 1.24% VSS (sign-off) | run 34, R18 |
-| hand-off views | GDS, LEF, netlist, constraints, SS and FF models of both modes | all built by `make views`; the text views committed in `views/` and equal to the built ones (`rebuilt`); the shift models within 0.69 ps of the netlist at every port | the same layout and models | run 34, R18, own check |
+| core clock, SS setup | 21 ps uncertainty, 5% OCV | +98.9 ps slack (sign-off) | +9.9 ps slack (sign-off); +3.7 ps in the flow | run 35, R19 |
+| hold at SS, TT and FF | 8 ps uncertainty | +7.7 ps worst, at FF (sign-off) | +7.7 ps worst, at FF (sign-off) | run 35, R19 |
+| stream input hold at FF | at least +10 ps (release 2.0 aim) | +30.0 ps worst (plane_in_tdata), plane_out_tready +35.9 ps, in the flow's final timing (`scripts/stream_hold.tcl`) | the same | run 35 |
+| shift mode at 100 MHz | met | met (sign-off, both modes timed) | met | run 35, R19 |
+| freeze and broadcast timing report (acceptance) | positive slack at SS and FF | freeze +184.7 / +134.7 ps (setup / hold) at SS, +343.1 / +56.6 at FF; broadcast +144.3 / +43.2 at SS, +383.8 / +20.7 at FF | freeze +95.7 / +134.7 ps at SS, +254.1 / +56.6 at FF; broadcast +55.3 / +43.2 at SS (+9.2 in release 2.0), +294.8 / +20.7 at FF | run 35, own check |
+| sustained rate (acceptance) | 98% of ideal scaled by ready duty, bit-exact | 124.18% of the scaled ideal, bit-exact, 39,507 cycles | 124.21% of the scaled ideal, bit-exact, 39,496 cycles | bench workload, R19 |
+| power on the streaming window | at most 120 mW at 1.40 GHz, 130 mW at 1.60 GHz (the project's targets, goals of each grade) | 107.42 mW at TT, goal met; 172.58 mW in release 2.0 on the same window | 116.25 mW at TT, under the 130 mW goal; 190.60 mW in release 2.0 on the same window | run 35, R16, R19 |
+| power on the whole workload | (reported) | 90.16 mW at TT, against 162.65 mW in release 2.0 | 95.25 mW at TT, against 178.46 mW | run 35, R19 |
+| power on the idle configuration window | (reported) | 71.33 mW at TT, 14.50 mW of it in the clock tree and gates; 151.51 mW in release 2.0 | 75.05 mW, 16.52 mW in the clock tree and gates; 166.52 mW | run 35, R19 |
+| cells | about 83,000; up to about 110,000 signed off in one level | 93,555 synthesized at LANES = 2 (sign-off); 112,029 placed with taps, tree and repair | the same | run 35 |
+| starting utilization | 62% | 62.9% of the L core, side 293.76 um | the same | run 35, own check |
+| region density | alignment network and lanes at most 73%, the rest 75%, of each region's free area | at placement: alignment network 57.7%, lanes 60.9% and 58.8%, update unit 62.8% (padded, at most 73%); control 69.2%, stream in 48.9%, stream out 72.5% (at most 75%) | the same | run 35, own check |
+| cells without function | none | 0 cells drive nothing | the same | run 35, own check |
+| outline | L, fixed at RTL freeze | 86,294.9 um2 bounding square, at most 86,295.0 (locked goal) | the same | run 35, R19 |
+| pin edges | plane-in on the notch's vertical edge, plane-out on its horizontal edge, register port and scan on the south edge | as specified, 0 ports off their edge | the same | run 35, own check |
+| bit-exact result | every beat | 12 bench runs pass | 12 bench runs pass | R19 |
+| clock skew | 60 ps | 43.6 ps spread at SS, 26.9 ps at FF, the 18 SRAM clock pins among the sinks | the same | run 35, own check |
+| port register skew | 35.7 ps from the mean | 25.1 ps at SS (sign-off) | 25.1 ps, against 31.25 ps at this grade (sign-off) | run 35, R19 |
+| clock-path slew at SS | the tree's aim 60 ps | 57.7 ps worst, 0 pins over (`make clock-slew-aim`, part of `check-own`); 71.3 ps and 17 pins over on run 34, before the ECO's slew repair | the same | run 35, own check |
+| SLVT share | at most 28% | 24.60% | the same | run 35, own check |
+| reset state | no unknown control output | passes, RTL and netlist | the same | run 35, own check |
+| router DRC | none | 0 markers on the whole die | the same | run 35 |
+| DRC deck | no error class beyond a stock block's | passes on 180 of the die's 900 windows of 10 um, the sample that the sign-off command takes at this size; 202,797 markers in 15 rules that stock blocks break too, not judged; the SRAMs are black boxes | the same | run 35, R19 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | R19 |
+| coverage | 90% lines and branches | 99.2% and 99.2% | 99.2% and 99.2% | R19 |
+| IR drop at the streaming window's power | 3% per rail | 1.75% VDD, 1.11% VSS (sign-off) | 1.98% VDD, 1.26% VSS (sign-off) | run 35, R19 |
+| hand-off views | GDS, LEF, netlist, constraints, SS and FF models of both modes | all built by `make views`; the text views committed in `views/` and equal to the built ones (`rebuilt`); the shift models within 0.69 ps of the netlist at every port | the same layout and models | run 35, R19, own check |
 
 Four mutants of the sign-off's mutation test survive, and each is
 equivalent in function under legal use, so that no test at the ports can
@@ -120,12 +132,20 @@ cycles for such a pass, and so it refuses the third start as the interface
 specifies while the testbench waits for it; the earlier parts of the test
 and the other runs pass at one lane, and nothing fails at two or three.
 The 1.60 GHz grade closes with a few ps of setup slack, so a change
-anywhere in the RTL or the flow can break it. The clock arrival spread
+anywhere in the RTL or the flow can break it. The ECO's clock slew repair
+aims 2 ps under the tree's 60 ps aim and runs at most two rounds, and the
+worst clock pin stands 2.3 ps under the aim; the hold round that follows
+it added 673 buffers, 605 of them before scan inputs. The clock arrival spread
 still grows by about 30 to 40 ps from the tree to the routed layout, and
 the ECO's balancing is taken back when its reroute leaves a slew or
-capacitance miss. The placement's own timing estimate reads the guided
-layout 100 to 200 ps short at 0.625 ns, far more than global routing
-does, so placed timing is not within 5% of the period. While the tile is
+capacitance miss. Placed timing is not within 5% of the period: after the
+placement's own repair it reads -116.3 ps at SS at 0.625 ns, against
+-78.4 ps at global routing before repair and +3.7 ps routed. The worst
+placed paths run through long nets that the placement times with the
+kit's average signal RC: `plane_out_tvalid` from stream out's valid
+register to its pin on the notch's edge (-116.3 ps, +70.5 ps at sign-off)
+and the alignment network's lane selects to its tap registers (-95.0 and
+-93.1 ps). While the tile is
 idle its stage gates stay open: the SRAMs and the enabled groups stop, but
 the units' trees and unenabled registers keep their edges. The coefficient
 and stage registers (384 flops on the free clock) are not gated, since
