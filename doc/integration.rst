@@ -344,10 +344,11 @@ network, the region that limits routing. A sparser bump pitch than
 Resets
 ------
 
-Both resets are asynchronous, active low, and must be held low for at least
-40 ns with both clocks running. Each passes a two-flop synchronizer of its
-own domain; the register side must see a core reset through its crossing,
-which takes up to three ``reg_clk`` periods, before the core leaves reset.
+Both resets are asynchronous and active low, and their minimum length is
+given in the Interface of the elastic-wave stencil tile (section Resets).
+Each passes a two-flop synchronizer of its own domain; the register side
+must see a core reset through its crossing, which takes up to three
+``reg_clk`` periods, before the core leaves reset.
 No port accepts a transfer while the logic behind it is in reset.
 
 Test

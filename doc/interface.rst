@@ -100,7 +100,8 @@ Register port
 The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` and holds all four until a rising edge of ``reg_clk`` at which
 ``reg_ack`` is high. ``reg_ack`` is high for exactly one cycle for each
-request, and ``reg_rdata`` is valid in that cycle (zero otherwise). In the
+request. ``reg_rdata`` carries the read data in a read's acknowledge cycle
+and is zero in every other cycle, a write's acknowledge included. In the
 next cycle the requester may lower ``reg_req`` or present the next request.
 The tile acknowledges a request within 16 ``reg_clk`` cycles once both
 domains are out of reset.
@@ -108,14 +109,15 @@ domains are out of reset.
 Register map
 ~~~~~~~~~~~~
 
-Addresses are word addresses. Unlisted addresses read as zero, and writes
-to them, or to read-only registers, are acknowledged without effect.
+Addresses are word addresses. Unlisted addresses and the write-only
+registers read as zero, and writes to unlisted addresses or read-only
+registers are acknowledged without effect.
 
-=========  ================  ======  ========  ==============================================
+=========  ================  ======  ========  =================================================================
 address    name              access  reset     contents
-=========  ================  ======  ========  ==============================================
+=========  ================  ======  ========  =================================================================
 0x000      ``ID``            RO      .         ``0x455754`` in [31:8], LANES in [7:0]
-0x001      ``CONTROL``       WO      .         [0] start, [1] clear the error bits of STATUS
+0x001      ``CONTROL``       WO      .         [0] start, [1] clear the error bits of STATUS, [31:2] ignored
 0x002      ``STATUS``        RO      0         see below
 0x004      ``NX``            RW      8         [4:0] nx
 0x005      ``NY``            RW      1         [4:0] ny
@@ -123,11 +125,11 @@ address    name              access  reset     contents
 0x010+n    ``COEF[n]``       RW      0         [15:0] binary16 stencil coefficient, n = 0 to 11
 0x020+k    ``MAT_STAGE[k]``  RW      0         staging word, k = 0 to 5
 0x026      ``MAT_COMMIT``    WO      .         [5:0] material index to write from the staging words
-=========  ================  ======  ========  ==============================================
+=========  ================  ======  ========  =================================================================
 
 ``COEF[4a + m]`` is the coefficient c(m+1) of axis a, with a = 0, 1, 2 for x,
-y, z. Read back, NX and NY return bits [4:0] and NZ bits [15:0], with zeros
-above.
+y, z. Read back, NX and NY return bits [4:0], and NZ and ``COEF[n]`` bits
+[15:0], with zeros above.
 
 A material entry holds twelve binary16 coefficients, numbered 0 to 11: C11,
 C12, C13, C22, C23, C33, C44, C55, C66, bx, by, bz. ``MAT_STAGE[k]`` holds
@@ -138,26 +140,32 @@ software must write every entry that a brick uses.
 
 STATUS bits:
 
-=====  =====================  =====================================================
+=====  =====================  ===================================================================================
 bit    name                   meaning
-=====  =====================  =====================================================
+=====  =====================  ===================================================================================
 0      ``running``            a pass is started and its last plane-out beat has not left
-1      ``queued``             a second start is waiting behind the running pass
+1      ``queued``             a second start is waiting behind the running pass, cleared when the running pass completes
 2      ``size_error``         a start was refused for an illegal brick size
 3      ``write_refused``      a configuration write was refused during a pass
 4      ``stream_error``       a plane-in ``tlast`` was not where expected
 5      ``start_refused``      a start was refused because one was already queued
 31:16  ``passes_done``        passes completed since reset, modulo 65536
-=====  =====================  =====================================================
+=====  =====================  ===================================================================================
 
 Bits 2 to 5 are sticky and are cleared by writing 1 to ``CONTROL[1]``. A
 write with both ``CONTROL[0]`` and ``CONTROL[1]`` set clears first and then
-starts. A pass is completed when its last plane-out beat is transferred.
+starts. A pass is completed when its last plane-out beat is transferred,
+and STATUS counts it from the next ``clk`` edge. A wrong ``tlast`` sets
+``stream_error`` two ``clk`` edges after the beat's transfer, later by any
+edges that a freeze stops.
 
 Requests that meet a pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile is busy while ``running`` or ``queued`` is set.
+The tile is busy while ``running`` or ``queued`` is set. A request is
+carried out at one ``clk`` edge between its presentation and its
+acknowledge. A pass that completes in that window may complete before or
+after it, and the outcome is that of the order taken.
 
 ==================================  =============================================================
 request                             outcome
@@ -194,13 +202,14 @@ Resets
 ``rst_n`` and ``reg_rst_n`` may fall and rise at any time. Each passes a
 two-stage synchronizer on its own clock, so a domain enters reset at the
 second edge of its clock after the fall and leaves it at the second edge
-after the rise. Each reset must be held low for at least 40 ns (four
-``reg_clk`` periods), with both clocks running, so that each domain sees the
-other's reset. They may be asserted alone or together, in any order.
+after the rise. Each reset must be held low for at least four ``reg_clk``
+periods (40 ns at 100 MHz), with both clocks running, so that each domain
+sees the other's reset. They may be asserted alone or together, in any
+order.
 
-``rst_n`` clears the core: the configuration registers return to their
-reset values, STATUS to zero, every pass in progress is dropped together
-with the beats already taken, and the frozen state is cleared.
+``rst_n`` clears the core: it returns every register of the map,
+``MAT_STAGE`` included, to its reset value, drops every pass in progress
+together with the beats already taken, and clears the frozen state.
 ``plane_in_tready`` and ``plane_out_tvalid`` are low from the second ``clk``
 edge after ``rst_n`` falls until the second edge after it rises. A beat
 transferred on the first two edges after the fall belongs to the traffic
@@ -211,16 +220,16 @@ cross, and its effect is then cleared by the reset. A request that has not
 been acknowledged when ``rst_n`` is released is carried out after the reset
 and then acknowledged.
 
-``reg_rst_n`` clears the register port. ``reg_ack`` is a register behind
-the synchronizer, so it is low from the third ``reg_clk`` edge after
-``reg_rst_n`` falls until two cycles after the port leaves reset. An
-acknowledge given on the first edges after the fall completes its transfer.
-The core keeps its
-configuration and any pass runs on. A request that was in progress when
-``reg_rst_n`` was asserted is not acknowledged, and whether it took effect
-is not defined. This also holds when both resets meet a request. A
-request may be presented in the first ``reg_clk`` cycle after either reset is released. It is acknowledged once both domains are out
-of reset.
+``reg_rst_n`` clears the register port and changes no register of the map,
+STATUS included, and any pass runs on. ``reg_ack`` is a register behind the
+synchronizer, so it can still be high at the first three ``reg_clk`` edges
+after ``reg_rst_n`` falls, and such an acknowledge completes its transfer.
+From the fourth edge it is low until two cycles after the port leaves
+reset. A request that was in progress when ``reg_rst_n`` was asserted is
+not acknowledged, and whether it took effect is not defined. This also
+holds when both resets meet a request. A request may be presented in the
+first ``reg_clk`` cycle after either reset is released. It is acknowledged
+once both domains are out of reset.
 
 After ``rst_n`` is released, the sender restarts plane-in at the first beat
 of a new pass, after a new start.

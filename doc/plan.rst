@@ -143,11 +143,12 @@ and one cycle can read one word from each.
 In step t the tile takes input plane t, computes velocity on plane t - 4
 from the stresses of planes t - 8 to t, computes stress on plane t - 8 from
 the velocities of planes t - 12 to t - 4, and sends plane t - 13. Stress
-runs a fixed number of group slots behind velocity, enough to cover the
-velocity pipeline from read to write-back, so the newest velocity plane that
-stress reads has been written back earlier in the same step. A plane is
-final after its last use by stress, which is why plane t - 13 is sent during
-step t. Input may run one plane ahead of the step being computed.
+and the send also trail by the stress lag of D group slots (Group
+schedule), which is more than a step when a plane has fewer than D groups.
+The lag covers the velocity pipeline from read to write-back, so every
+velocity word that stress reads has been written back before the read. A plane is final after its last use by stress, which is why plane
+t - 13 is sent during step t. Input may run one plane ahead of the step
+being computed.
 
 Each ring slot records the pass and the z index of the plane that it holds,
 or that it holds no plane (a step without input). A z tap that falls on a
@@ -292,7 +293,7 @@ reset synchronizers so that scan controls the resets directly.
 
 The register port crosses to the core with a toggle handshake through
 two-stage synchronizers in each direction, and each side sees the other's
-reset through a further synchronizer. The minimum reset length of 40 ns
+reset through a further synchronizer. The minimum reset length of four ``reg_clk`` periods
 follows from that crossing: the register side must see a core reset, which
 takes up to three ``reg_clk`` periods through its synchronizer, and abort its
 handshake before the core leaves reset. The core's own needs (two cycles of

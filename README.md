@@ -72,7 +72,7 @@ are estimates.
 | stream input hold at FF | at least +10 ps (release 2.0 aim) | +30.0 ps worst (plane_in_tdata), plane_out_tready +35.9 ps, in the flow's final timing (`scripts/stream_hold.tcl`) | the same | run 35 |
 | shift mode at 100 MHz | met | met (sign-off, both modes timed) | met | run 35, R19 |
 | freeze and broadcast timing report (acceptance) | positive slack at SS and FF | freeze +184.7 / +134.7 ps (setup / hold) at SS, +343.1 / +56.6 at FF; broadcast +144.3 / +43.2 at SS, +383.8 / +20.7 at FF | freeze +95.7 / +134.7 ps at SS, +254.1 / +56.6 at FF; broadcast +55.3 / +43.2 at SS (+9.2 in release 2.0), +294.8 / +20.7 at FF | run 35, own check |
-| sustained rate (acceptance) | 98% of ideal scaled by ready duty, bit-exact | 124.18% of the scaled ideal, bit-exact, 39,507 cycles | 124.21% of the scaled ideal, bit-exact, 39,496 cycles | bench workload, R19 |
+| sustained rate (acceptance) | 98% of ideal scaled by ready duty, measured from the first to the last plane-out beat of the workload, bit-exact | 124.18% of the scaled ideal, bit-exact, 39,507 cycles | 124.21% of the scaled ideal, bit-exact, 39,496 cycles | bench workload, R19 |
 | power on the streaming window | at most 120 mW at 1.40 GHz, 130 mW at 1.60 GHz (the project's targets, goals of each grade) | 107.42 mW at TT, goal met; 172.58 mW in release 2.0 on the same window | 116.25 mW at TT, under the 130 mW goal; 190.60 mW in release 2.0 on the same window | run 35, R16, R19 |
 | power on the whole workload | (reported) | 90.16 mW at TT, against 162.65 mW in release 2.0 | 95.25 mW at TT, against 178.46 mW | run 35, R19 |
 | power on the idle configuration window | (reported) | 71.33 mW at TT, 14.50 mW of it in the clock tree and gates; 151.51 mW in release 2.0 | 75.05 mW, 16.52 mW in the clock tree and gates; 166.52 mW | run 35, R19 |
@@ -108,7 +108,7 @@ and the extra row test fails only for a row at or beyond NY).
 unit, with the stream units for `sr_req` and the old-value reads, against a
 copy that carries the mutant, every output and register compared in every
 cycle outside reset. The proofs assume a reset in the first cycle, scan
-off, and a reset of at least two cycles (the interface asks for 40 ns, 56
+off, and a reset of at least two cycles (the interface asks for four `reg_clk` periods, 56
 cycles). Inside a reset the `sr_req` mutant makes one extra read of a bank,
 whose data is never used. The fourth miter rests on a lemma of the unit
 alone (a velocity read of a pass stays below that pass's NY), proved by
