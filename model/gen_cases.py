@@ -139,7 +139,8 @@ class Case:
     # COEF[11], four words for each material write (the index, then the
     # MAT_STAGE pairs with the lower word in bits 31 to 0), each pass's
     # plane-in and plane-out beats, and END_MARK. Flag bit 0 marks a chain in
-    # which each pass's input is the previous pass's output.
+    # which each pass's input is the previous pass's output. Flag bit 1 holds
+    # the second pass's input back until the first pass has completed.
     def words(self):
         groups = self.nx * self.ny // 8
         words = [0] * HEADER_WORDS
@@ -176,13 +177,14 @@ def chain(case, rng, fields, material, passes, dependent):
 
 
 def realistic_case(name, seed, nx, ny, nz, passes, dependent=False, materials=16,
-                   special=0.0, write_all=False):
+                   special=0.0, write_all=False, second_after_first=False):
     rng = np.random.default_rng(seed)
     table = realistic_table(rng)
     coef = stencil_coefficients(rng.uniform(0.05, 0.4, 3))
     choices = rng.choice(64, size=materials, replace=False)
     writes = range(64) if write_all else sorted(int(c) for c in choices)
-    case = Case(name, nx, ny, nz, coef, table, writes, flags=int(dependent))
+    flags = int(dependent) | (2 if second_after_first else 0)
+    case = Case(name, nx, ny, nz, coef, table, writes, flags=flags)
     material = layered_material(rng, case.shape, choices)
     amplitude = np.array([0.5, 0.5, 0.5, 4.0, 4.0, 4.0, 1.0, 1.0, 1.0])
     fields = smooth_fields(rng, case.shape, amplitude)
@@ -352,6 +354,8 @@ def all_cases():
     cases.append(small_case("arith_small", 117))
     cases.append(probe_case("arith_probe"))
     cases.append(realistic_case("dependent", 114, 16, 1, 8, 3, dependent=True))
+    cases.append(realistic_case("restart", 118, 8, 1, 17, 2, dependent=True, second_after_first=True))
+    cases.append(realistic_case("restart_three", 119, 8, 1, 38, 3, second_after_first=True))
     cases.append(random_case("random_1", 201, force=(8, 25, 3)))
     cases.append(random_case("random_2", 202))
     cases.append(random_case("random_3", 203))

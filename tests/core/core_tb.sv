@@ -40,7 +40,7 @@ module core_tb;
   always #5.0 reg_clk = ~reg_clk;
 
   logic [63:0] memory [0:MEMORY_WORDS-1];
-  int nx, ny, nz, passes, writes, groups, in_per_pass, out_per_pass;
+  int nx, ny, nz, passes, writes, flags, groups, in_per_pass, out_per_pass;
   int errors = 0;
   int in_withhold = 0;
   int out_withhold = 0;
@@ -87,7 +87,9 @@ module core_tb;
       in_index = in_index + 1;
     end
     if (!plane_in_tvalid || plane_in_tready) begin
-      if (in_index < total_in && ($urandom % 100) >= in_withhold) begin
+      // flag bit 1 holds the second pass's input until the first pass has completed
+      if (in_index < total_in && !((flags & 2) != 0 && in_index >= in_per_pass && out_index < out_per_pass)
+          && ($urandom % 100) >= in_withhold) begin
         int pass;
         int beat;
         pass = in_index / in_per_pass;
@@ -285,6 +287,7 @@ module core_tb;
     nz = int'(memory[2]);
     passes = int'(memory[3]);
     writes = int'(memory[4]);
+    flags = int'(memory[5]);
     groups = nx * ny / 8;
     in_per_pass = nz * groups * 19;
     out_per_pass = nz * groups * 18;
