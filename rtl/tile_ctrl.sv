@@ -275,6 +275,7 @@ module tile_ctrl #(
   logic [1:0]  frame_id;
 
   logic        start_pending;
+  logic        restart;
   logic [4:0]  last_group;
   logic [1:0]  last_x;
   logic [3:0]  index_slots_last;
@@ -294,6 +295,10 @@ module tile_ctrl #(
   logic              done_next;
 
   assign start_pending = start_count != starts_taken;
+
+  // A start that finds the tile idle waits for the frame still running from the
+  // finished pass, because that frame's stress completion would count for the new one.
+  assign restart = start_pending & !frame_active;
   assign last_group = groups - 5'd1;
   assign last_x = row_groups - 2'd1;
   assign index_slots_last = wide_ring ? 4'd9 : 4'd15;
@@ -414,7 +419,7 @@ module tile_ctrl #(
       s_hold <= '0;
       out_plane <= '0;
     end else if (!active) begin
-      if (start_pending) begin
+      if (restart) begin
         active <= 1'b1;
         used <= 1'b0;
         wide_ring <= groups > 5'd16;
@@ -555,7 +560,7 @@ module tile_ctrl #(
       left_zero <= 1'b1;
       left_one <= 1'b0;
     end else if (!active) begin
-      if (start_pending) begin
+      if (restart) begin
         in_lead <= 3'd4;
         taken_lead <= 3'd3;
         out_lead <= '0;

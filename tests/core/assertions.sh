@@ -40,6 +40,8 @@ check index_data update_unit.sv "    iw_data_q <= iw_data;" "    iw_data_q <= ~i
   "index write data changed"
 check window_gate_open sram_256x128.sv "    .en      (ce)," "    .en      (1'b1)," "MACRO CLOCK WRONG"
 check table_gate_open sram_64x256.sv "    .en      (ce)," "    .en      (1'b1)," "MACRO CLOCK WRONG" smallest_one
+check restart_in_frame tile_ctrl.sv "assign restart = start_pending & !frame_active;" "assign restart = start_pending;" \
+  "before it is written" restart "+seed=1"
 check bank_unfrozen ewt_tile.sv "      .clk          (bank_clk[GROUP])," "      .clk          (clk)," \
   "MACRO CLOCK WRONG" freeze
 exit $status
