@@ -44,8 +44,8 @@ endef
 .PHONY: check-clock-slew check-clock-slew-fail check-timing-groups check-timing-groups-fail
 # one check at a time, each keeps to its own thread count
 .NOTPARALLEL: check-own check-own-fail
-check-own: check-reset-x check-slvt check-skew check-clock-slew clock-slew-aim check-timing-groups
-check-own-fail: check-reset-x-fail check-slvt-fail check-skew-fail check-clock-slew-fail check-timing-groups-fail
+check-own: check-reset-x check-slvt check-skew check-clock-slew clock-slew-aim check-timing-groups check-flow-report
+check-own-fail: check-reset-x-fail check-slvt-fail check-skew-fail check-clock-slew-fail check-timing-groups-fail check-flow-report-fail
 
 # SLVT share of the logic cells
 check-slvt: $(SLVT_INPUT)

@@ -271,4 +271,12 @@ proc recover_threshold {aim slacks margin} {
 }
 recover_threshold $slvt_share_aim $recovery_slacks $recovery_margin
 report_stage 5_eco_threshold
+
+# the saved database for each grade on its own constraints, and its wiring whole for router markers
+foreach {suffix period} [speed_grades] {
+  set ::env(CORE_PERIOD) $period
+  read_constraints 1 0
+  report_stage 5_eco_saved$suffix
+}
+drt::check_drc -output_file $reports/5_eco_drc.rpt
 save_stage 5_eco
