@@ -127,7 +127,9 @@ therefore finishes every pass on its own input: once the running pass has
 taken its last input plane, the tile runs steps without input (zero planes)
 for as long as the queued pass has not offered its first beat, and goes on
 with the queued pass's planes as soon as it has. Only the last pass of a run
-then ends on a full flush of zero planes.
+then ends on a full flush of zero planes. A pass that completes before the
+queued pass has offered its first beat leaves the tile idle, and the queued
+pass starts from an empty window once the group slot then running has ended.
 
 Plane window and banks
 ----------------------
