@@ -110,11 +110,12 @@ set route_calls 3
 # the tree's slew aim at SS, and the margin under it to which routed clock nets are split
 set clock_slew_aim 60
 set clock_split_margin 2
-set clock_slew_rounds 2
+set clock_slew_rounds 3
 # the clock cells that the slew repair may grow, weakest first
 set clock_slew_sizes {
   {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-  {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+  {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 }
 # clock balance on the routed tree
 set clock_balance_aim 55
