@@ -195,7 +195,7 @@ taken from `$FLOW_HOME/platforms/asap7`.
 | `make path-classes` | the endpoints under a slack, sorted by path class, for the run records |
 | `make unit-benches` | the arithmetic, register-port, stream and core benches with their must-fail runs |
 | `make mutant-proofs` | formal proofs that the four surviving mutants are equivalent |
-| `.ci/run` | the landing checks: bench, coverage and mutants, the unit, core and stream benches with their must-fail runs (`make unit-benches`), the flow through the ECO with each grade's slack, early constraint checks of both grades, floorplan and scan targets, scan shift and equivalence |
+| `.ci/run` | the landing checks: bench, coverage and mutants, the unit, core and stream benches with their must-fail runs (`make unit-benches`), the flow through the ECO with each grade's slack and the router's markers on the saved database (`checks/flow_report.sh`, with its must-fail run), early constraint checks of both grades, floorplan and scan targets, scan shift and equivalence |
 
 `build/` may be a link to a cache folder. Stages are redone when the
 content of their inputs changes.
