@@ -18,14 +18,14 @@ RTL = FORMAL.parent.parent / 'rtl'
 MUTANTS = {
     # left_one stuck at 1 while the sequencer is idle
     'left_one_idle': ('tile_ctrl', [
-        (557, "end else if (!active) begin", 'keep', None),
-        (558, "if (start_pending) begin", 'before', "left_one <= 1'b1;"),
+        (562, "end else if (!active) begin", 'keep', None),
+        (563, "if (restart) begin", 'before', "left_one <= 1'b1;"),
     ]),
-    # the idle value of taken_done inverted, !(start_pending | taken_done)
+    # the idle value of taken_done inverted, !(restart | taken_done)
     'taken_done_idle': ('tile_ctrl', [
-        (416, "end else if (!active) begin", 'keep', None),
-        (417, "if (start_pending) begin", 'before', "taken_done <= !taken_done;"),
-        (424, "taken_done <= 1'b1;", 'replace', "taken_done <= 1'b0;"),
+        (421, "end else if (!active) begin", 'keep', None),
+        (422, "if (restart) begin", 'before', "taken_done <= !taken_done;"),
+        (429, "taken_done <= 1'b1;", 'replace', "taken_done <= 1'b0;"),
     ]),
     # sr_req without its reset
     'sr_req_reset': ('stream_out', [
@@ -34,16 +34,16 @@ MUTANTS = {
     ]),
     # bit 1 of the kind of a velocity old-value read inverted, READ_OLD to READ_Y
     'old_read_kind': ('tile_ctrl', [
-        (787, "if (old) begin", 'keep', None),
-        (845, "{v_base, v_offset, v_step, v_kind} <= read_plan(vn_old, vn_code[3:0], vn_field, vn_axis, "
+        (792, "if (old) begin", 'keep', None),
+        (850, "{v_base, v_offset, v_step, v_kind} <= read_plan(vn_old, vn_code[3:0], vn_field, vn_axis, "
               "vn_forward, vn_word,", 'keep', None),
-        (846, "row_groups);", 'replace', "row_groups) ^ {22'd0, vn_old, 1'b0};"),
+        (851, "row_groups);", 'replace', "row_groups) ^ {22'd0, vn_old, 1'b0};"),
     ]),
     # left_one stuck at 1 at every plane take, which the core bench kills
     'left_one_take': ('tile_ctrl', [
-        (574, "if (take_new_pass) begin", 'keep', None),
-        (576, "left_one <= nz_two;", 'replace', "left_one <= 1'b1;"),
-        (579, "left_one <= planes_left == 16'd2;", 'replace', "left_one <= 1'b1;"),
+        (579, "if (take_new_pass) begin", 'keep', None),
+        (581, "left_one <= nz_two;", 'replace', "left_one <= 1'b1;"),
+        (584, "left_one <= planes_left == 16'd2;", 'replace', "left_one <= 1'b1;"),
     ]),
 }
 
