@@ -50,6 +50,7 @@ run  LANES    side (um)  reached    WNS     TNS    hold WNS  DRC    overfl  area
 34   2        293.76     final      +3.7    0      +5.8      0      0       14,420  R17, R18
 35   2        293.76     final      +3.7    0      +7.9      0      0       14,420  R19
 36   2        293.76     final      +3.7    0      +7.9      0      0       14,420  R20
+37   2        293.76     final      +1.6    0      +5.2      0      0       13,975  R21
 ===  =======  =========  =========  ======  =====  ========  =====  ======  ======  ==========
 
 From run 17 on, the layout is built with the core clock at 0.625 ns and
@@ -76,6 +77,10 @@ the tree's slew on the routed parasitics and a hold round under the
 repair's margin (R19). Run 36 is the clean build of commit b454ac2,
 release 3.0, from an empty build folder: every DEF from placement on, the
 netlist, SPEF, GDS, LEF and Liberty models equal run 35's byte for byte.
+Run 37 is the control unit's restart fix from synthesis on, with the ECO's
+slew repair allowed to grow ICGx3 clock gates and to run a third round
+(R21); synthesis mapped every unit anew, to 3% less cell area, although
+only the control unit changed.
 Overflow is again
 recorded from run 27 on: a global route that ends over capacity stops the
 flow, so a run that routed has none.
