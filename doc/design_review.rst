@@ -397,3 +397,27 @@ checks left (J4).
        over. A hold slack under the repair margin starts a repair round.
      - ``make clock-slew-aim``, now judged and part of ``check-own``
        (57.7 ps worst on run 35); R19
+   * - J5
+     - A pass that completes before the queued pass offers its first beat
+       leaves the sequencer idle while the last zero-plane frame still
+       runs. The restart counted that frame as a stress completion of the
+       new pass, so with one group a plane each plane was offered and its
+       ring slot handed back one stress plane early: the read-before-write
+       assertion fired, and at a pass boundary results were wrong.
+     - serious
+     - A start that finds the sequencer idle waits until the running frame
+       has ended.
+     - core bench cases ``restart`` and ``restart_three`` at one, two and
+       three lanes, which hold the second pass's input until the first
+       pass has completed; ``bench-core-fail`` (the old restart); R21
+   * - J6
+     - The landing checks judged the routing stage's router report and the
+       ECO's report from before its threshold recovery, so a router marker
+       left by the ECO's reroutes or a miss on the saved database would
+       have passed.
+     - moderate
+     - The ECO reports the saved database for each grade and checks its
+       whole wiring for router markers, and the landing checks judge those
+       reports.
+     - ``checks/flow_report.sh`` in ``.ci/run`` and ``check-own``;
+       ``check-flow-report-fail``; R21

@@ -12,9 +12,9 @@ specification (section Floorplan, power grid and clock tree).
 The tile has two speed grades on one layout: the specification's 1.40 GHz
 (0.714 ns) and 1.60 GHz (0.625 ns). The layout is the same at both, so the
 outline, pins, clock tree, hold figures and timing models are the same; the
-late margins, power and drop differ. Every figure below is that of run 35,
-the layout of the power work with the clock slew repair, which was signed
-off at both grades in R19.
+late margins, power and drop differ. Every figure below is that of run 37,
+the layout of the power work with the control unit's restart fix, which
+was signed off at both grades in R21.
 The figures come from its sign-off runs and from the project's own checks
 on the same build. The SRAM macros have typical views only, so every
 figure that depends on their timing or power is an estimate.
@@ -151,31 +151,31 @@ Clocks
 at 100 MHz, asynchronous to it. The tile's own trees give these insertion
 delays from the clock pin to the register and SRAM clock pins, with
 extracted parasitics and without the derates (project's clock skew check,
-run 35). They are the same at both grades:
+run 37). They are the same at both grades:
 
 ===========  ======  ==============  ==============  ======================
 clock        corner  earliest (ps)   latest (ps)     sinks
 ===========  ======  ==============  ==============  ======================
-``clk``      SS      313.2           356.8           23,888 flops, 18 SRAMs
-``clk``      FF      204.7           231.6           23,888 flops, 18 SRAMs
-``reg_clk``  SS      73.7            76.7            87 flops, 1 latch
-``reg_clk``  FF      46.1            47.8            87 flops, 1 latch
+``clk``      SS      307.6           358.5           23,888 flops, 18 SRAMs
+``clk``      FF      197.6           236.3           23,888 flops, 18 SRAMs
+``reg_clk``  SS      53.7            57.5            87 flops, 1 latch
+``reg_clk``  FF      33.8            35.3            87 flops, 1 latch
 ===========  ======  ==============  ==============  ======================
 
 Each SRAM's clock passes its own clock gate and one buffer beside the pin.
-The 18 SRAM clock pins see 325.4 to 351.0 ps at SS and 211.5 to 225.9 ps
+The 18 SRAM clock pins see 328.9 to 340.8 ps at SS and 212.5 to 222.9 ps
 at FF, inside the registers' span. An SRAM's clock pin rises only at an
 edge where its chip enable is high.
 
 The tree puts a buffer on every 80 um of its wire, which lengthens the
 insertion delay. The port budgets count from the mean clock arrival at the
-port registers, which sign-off gives as 323.3 ps at SS and 211.8 ps at FF
-for ``clk``, and 72.8 ps and 45.6 ps for ``reg_clk`` (R19).
+port registers, which sign-off gives as 324.6 ps at SS and 212.5 ps at FF
+for ``clk``, and 52.6 ps and 33.2 ps for ``reg_clk`` (R21).
 The top level balances its clock to the router and to the tile so that
 the router's clock arrives with the tile's mean port arrival, since each
 stream budget is 250 ps on either side of it at both grades. The Liberty
 views give the tile's clock tree path as an arc of the clock pin. At SS,
-``clk`` takes 286 to 310 ps to the earliest sink and 346 to 370 ps to the
+``clk`` takes 281 to 305 ps to the earliest sink and 347 to 371 ps to the
 latest over the table's input slews, for a rising edge.
 
 Port timing
@@ -199,25 +199,25 @@ here in functional mode with the stream budget.
 ================  =======  ===============  ==============  ==============
 port              clock    arc              SS (ps)         FF (ps)
 ================  =======  ===============  ==============  ==============
-plane_in_tdata    clk      setup / hold     -80.9 / 241.9   -86.7 / 166.9
-plane_in_tlast    clk      setup / hold     -96.1 / 193.1   -100.7 / 153.5
-plane_in_tready   clk      clock to output  477.0 to 576.8  288.4 to 365.1
-plane_in_tvalid   clk      setup / hold     -99.5 / 196.4   -101.9 / 155.3
-plane_out_tdata   clk      clock to output  461.9 to 555.8  276.8 to 325.9
-plane_out_tlast   clk      clock to output  536.8 to 569.2  329.6 to 339.5
-plane_out_tready  clk      setup / hold     -53.3 / 229.5   -52.9 / 160.3
-plane_out_tvalid  clk      clock to output  516.3 to 586.0  336.4 to 389.8
-reg_ack           reg_clk  clock to output  208.0 to 228.0  112.3 to 118.1
-reg_addr          reg_clk  setup / hold     31.8 / 17.9     7.5 / 21.1
-reg_rdata         reg_clk  clock to output  199.4 to 246.0  108.5 to 124.8
-reg_req           reg_clk  setup / hold     163.8 / -32.5   66.7 / -4.9
-reg_rst_n         reg_clk  setup / hold     -13.1 / none    -15.8 / none
-reg_wdata         reg_clk  setup / hold     54.3 / 37.4     17.7 / 28.5
-reg_we            reg_clk  setup / hold     28.0 / 18.6     6.3 / 23.3
-rst_n             clk      setup / hold     -249.6 / none   -171.1 / none
-scan_in           clk      setup / hold     -92.0 / 234.3   -84.2 / 169.9
-scan_in           reg_clk  setup / hold     10.6 / 36.6     -2.7 / 30.2
-scan_out          clk      clock to output  415.2 to 517.8  260.5 to 305.7
+plane_in_tdata    clk      setup / hold     -68.5 / 243.2   -86.4 / 165.3
+plane_in_tlast    clk      setup / hold     -89.5 / 185.7   -91.4 / 146.0
+plane_in_tready   clk      clock to output  528.6 to 577.9  333.9 to 362.4
+plane_in_tvalid   clk      setup / hold     -99.6 / 195.1   -96.3 / 146.2
+plane_out_tdata   clk      clock to output  408.0 to 541.1  236.6 to 316.8
+plane_out_tlast   clk      clock to output  472.4 to 498.1  286.6 to 297.4
+plane_out_tready  clk      setup / hold     -53.1 / 236.9   -60.1 / 160.6
+plane_out_tvalid  clk      clock to output  533.0 to 578.0  334.0 to 364.4
+reg_ack           reg_clk  clock to output  194.0 to 208.3  101.2 to 106.8
+reg_addr          reg_clk  setup / hold     62.0 / 16.7     24.8 / 15.8
+reg_rdata         reg_clk  clock to output  179.5 to 210.0  95.1 to 106.9
+reg_req           reg_clk  setup / hold     168.5 / -39.8   70.9 / -12.9
+reg_rst_n         reg_clk  setup / hold     11.6 / none     0.0 / none
+reg_wdata         reg_clk  setup / hold     64.5 / 18.2     25.8 / 16.7
+reg_we            reg_clk  setup / hold     48.7 / -1.9     19.6 / 10.0
+rst_n             clk      setup / hold     -233.5 / none   -161.2 / none
+scan_in           clk      setup / hold     -96.7 / 240.4   -82.3 / 172.6
+scan_in           reg_clk  setup / hold     36.8 / 12.3     12.1 / 15.1
+scan_out          clk      clock to output  432.8 to 583.1  268.9 to 367.0
 ================  =======  ===============  ==============  ==============
 
 What the models leave out:
@@ -242,12 +242,12 @@ Hold on the stream inputs
 Every stream input is taken by a register beside its pin, and the layout
 keeps 10 ps more hold margin on those inputs than the rest of the tile. In
 the flow's final timing at FF, with the constraints alone, the worst hold
-slack of each stream input is ``plane_in_tdata`` +30.0 ps,
-``plane_in_tlast`` +33.9 ps, ``plane_in_tvalid`` +33.4 ps and
-``plane_out_tready`` +35.9 ps (``scripts/stream_hold.tcl``, run 35),
+slack of each stream input is ``plane_in_tdata`` +22.5 ps,
+``plane_in_tlast`` +40.6 ps, ``plane_in_tvalid`` +41.1 ps and
+``plane_out_tready`` +25.2 ps (``scripts/stream_hold.tcl``, run 37),
 against +3.8 ps on ``plane_out_tready`` in release 1.0. The worst hold at
-sign-off, +7.7 ps at FF, is inside lane 1, on the scan input of an adder's
-sum register. The router side must still hold each
+sign-off, +5.5 ps at FF, is on the register port's input ``reg_addr[6]``
+to its request register. The router side must still hold each
 stream input until the tile's mean port arrival at every corner, and the
 top level should time these paths flat with both blocks' parasitics,
 since flat timing can read a block's hold a few ps worse than the block
@@ -272,15 +272,15 @@ the same windows (R16) are given beside this layout's:
 window             1.40 GHz      1.40 GHz      1.60 GHz      1.60 GHz
                    (mW)          release 2.0   (mW)          release 2.0
 =================  ============  ============  ============  ============
-streaming          107.42        172.58        116.25        190.60
-whole workload     90.16         162.65        95.25         178.46
-idle               71.33         151.51        75.05         166.52
+streaming          106.92        172.58        115.69        190.60
+whole workload     89.92         162.65        95.00         178.46
+idle               71.45         151.51        75.20         166.52
 =================  ============  ============  ============  ============
 
 Both project targets on the streaming window are met, at most 120 mW at
-1.40 GHz and 130 mW at 1.60 GHz. The idle tile still draws 71.33 and
-75.05 mW, of which 42.0 mW is the SRAMs' stated power and 14.50 and
-16.52 mW the clock tree and gates, since the stage gates stay open while no
+1.40 GHz and 130 mW at 1.60 GHz. The idle tile still draws 71.45 and
+75.20 mW, of which 42.0 mW is the SRAMs' stated power and 14.59 and
+16.63 mW the clock tree and gates, since the stage gates stay open while no
 pass runs. By group on the whole workload, the SRAM macros with their
 stated power:
 
@@ -289,18 +289,18 @@ group                   1.40 GHz      1.40 GHz      1.60 GHz      1.60 GHz
                         (mW)          release 2.0   (mW)          release 2.0
 ======================  ============  ============  ============  ============
 SRAM macros             47.43         109.81        47.66         119.19
-sequential              16.92         23.06         18.96         26.07
-clock tree and gates    15.22         18.56         17.30         21.19
-combinational           10.58         11.21         11.33         12.01
-total                   90.16         162.65        95.25         178.46
+sequential              16.91         23.06         18.95         26.07
+clock tree and gates    14.95         18.56         17.02         21.19
+combinational           10.63         11.21         11.38         12.01
+total                   89.92         162.65        95.00         178.46
 ======================  ============  ============  ============  ============
 
 The SRAM macros fall most, because each macro's clock now rises only at
 an edge where its chip enable is high. On the whole workload at 1.60 GHz
-the power check gives 32.66 mW internal, 17.87 mW switching and 2.72 mW
+the power check gives 32.43 mW internal, 17.87 mW switching and 2.70 mW
 leakage in the standard cells and the macros' Liberty, and the rest of the
 total is the SRAMs' stated power. The workload lasts 61,777.4 ns at
-1.40 GHz and 57,608.9 ns at 1.60 GHz, and takes 5,570 and 5,487 nJ,
+1.40 GHz and 57,608.9 ns at 1.60 GHz, and takes 5,555 and 5,473 nJ,
 against 10,048 and 10,281 nJ in release 2.0. The hand-off timing session
 (``make check-handoff``) prints the leakage of the hand-off netlist at SS
 and FF. The SRAMs' part of it, 2.320 mW, is that of their typical view at
@@ -320,21 +320,21 @@ with its bumps or its own M9 or upper grid, anywhere along them.
 The tile's static drop was analysed with bumps of each rail 43.2 um apart
 in both directions (VDD bumps at x = 18.36 + 43.2 i, VSS at 7.56 + 43.2 i),
 each fed over the M9 strap under its 16 um pad at five points 4 um apart,
-at the power of the streaming window (R19):
+at the power of the streaming window (R21):
 
 =========  ================  ================  ======================
 grade      VDD               VSS               share left to the top
 =========  ================  ================  ======================
-1.40 GHz   1.75% (12.3 mV)   1.11% (7.8 mV)    1.25% VDD, 1.89% VSS
-1.60 GHz   1.98% (13.9 mV)   1.26% (8.8 mV)    1.02% VDD, 1.74% VSS
+1.40 GHz   1.63% (11.4 mV)   1.08% (7.5 mV)    1.37% VDD, 1.92% VSS
+1.60 GHz   1.84% (12.9 mV)   1.20% (8.4 mV)    1.16% VDD, 1.80% VSS
 =========  ================  ================  ======================
 
 The drops of the levels add, so of the 3% per rail the top level's grid and
 bumps may take only the share in the last column at the tile's supply
 pins. At both grades the worst VDD drop is at a clock buffer in the south
-arm, just below the notch (165.8, 144.5 um), and the worst VSS drop at
-the root buffer below lane 1's stage gate (119.6, 117.2 um), a BUFx24 since
-the clock slew repair. Release 2.0 took 1.90% and 1.63% at
+arm, just below the notch (163.6, 143.4 um), and the worst VSS drop at a
+leaf buffer of the clock tree in the update unit's area at the southwest
+corner (34.0, 15.1 um). Release 2.0 took 1.90% and 1.63% at
 1.40 GHz and 2.06% and 1.84% at 1.60 GHz on the same window (R16), its worst VDD drop at a window SRAM, whose clock power the clock
 gates now remove at every edge without an access. The grid is that of
 release 2.0. Denser M7 straps would take signal tracks over the alignment
@@ -399,16 +399,16 @@ at either corner. ``make check-handoff`` loads only the hand-off netlist,
 SPEF and one mode's SDC with the kit's and the SRAMs' Liberty into a fresh
 timing session per mode and corner, and requires the worst setup and hold
 slack to equal the flow's final timing within 1 ps. The flow's final
-timing of run 35 is:
+timing of run 37 is:
 
 ======  ======  ================  ================  ===============
 mode    corner  setup WNS at 714  setup WNS at 625  hold WNS (ps)
                 (ps)              (ps)
 ======  ======  ================  ================  ===============
-func    SS      +92.7             +3.7              +22.0
-func    FF      +239.0            +150.0            +7.9
-shift   SS      +254.7            +165.7            +22.0
-shift   FF      +488.9            +399.9            +7.9
+func    SS      +90.6             +1.6              +16.3
+func    FF      +249.9            +160.9            +5.2
+shift   SS      +493.0            +404.0            +16.3
+shift   FF      +608.8            +519.8            +5.2
 ======  ======  ================  ================  ===============
 
 The shift mode's setup differs between the grades because its paths between
@@ -416,8 +416,8 @@ the clocks are bounded by a maximum delay of one core period.
 
 These are the flow's figures, with the flow's extraction of the routed
 metal for both corners. Sign-off extracts the routed metal itself, also
-with one set of rules for both corners, and its own timer gives +98.9 ps
-setup at SS at 0.714 ns and +7.7 ps hold at FF (R19).
+with one set of rules for both corners, and its own timer gives +97.4 ps
+setup at SS at 0.714 ns and +5.5 ps hold at FF (R21).
 
 In the same session the check counts each port delay from the clock pin,
 with the reference register's clock arrival added in, since a model has

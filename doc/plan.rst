@@ -707,21 +707,21 @@ clocks the 87 flops of the register port and the scan lockup latch through
 its own small tree and seven enable gates.
 
 ===============================  ============  =====================  =====================
-figure                           aim           run 25 (release 2.0)   run 35
+figure                           aim           run 25 (release 2.0)   run 37
 ===============================  ============  =====================  =====================
-arrival spread at the core's     60 ps         47.5 ps at SS,         43.6 ps at SS,
-registers and SRAMs                            36.6 ps at FF          26.9 ps at FF
-SRAM clock pins                  none          not measured           325.4 to 351.0 ps SS
-                                                                      211.5 to 225.9 ps FF
-port registers from their mean   35.7 ps       14.0 ps at SS          25.1 ps at SS
-tree slew at SS                  60 ps         58.1 ps worst,         57.7 ps worst,
+arrival spread at the core's     60 ps         47.5 ps at SS,         51.0 ps at SS,
+registers and SRAMs                            36.6 ps at FF          38.7 ps at FF
+SRAM clock pins                  none          not measured           328.9 to 340.8 ps SS
+                                                                      212.5 to 222.9 ps FF
+port registers from their mean   35.7 ps       14.0 ps at SS          24.5 ps at SS
+tree slew at SS                  60 ps         58.1 ps worst,         58.9 ps worst,
                                                0 pins over            0 pins over
-sink slew                        50 ps         46.8 ps at SS          49.2 ps at SS
-clock slew at sign-off (TT)      60 ps         36.2 ps                33.3 ps
-insertion delay of clk           none          297.3 to 344.8 ps SS   313.2 to 356.8 ps SS
-                                               192.1 to 228.7 ps FF   204.7 to 231.6 ps FF
-insertion delay of reg_clk       none          69.0 to 71.6 ps SS     73.7 to 76.7 ps SS
-                                               41.2 to 42.6 ps FF     46.1 to 47.8 ps FF
+sink slew                        50 ps         46.8 ps at SS          50.4 ps at SS
+clock slew at sign-off (TT)      60 ps         36.2 ps                33.8 ps
+insertion delay of clk           none          297.3 to 344.8 ps SS   307.6 to 358.5 ps SS
+                                               192.1 to 228.7 ps FF   197.6 to 236.3 ps FF
+insertion delay of reg_clk       none          69.0 to 71.6 ps SS     53.7 to 57.5 ps SS
+                                               41.2 to 42.6 ps FF     33.8 to 35.3 ps FF
 ===============================  ============  =====================  =====================
 
 The tree is built after placement with the placement regions removed, with
@@ -739,25 +739,22 @@ paths).
 After routing, the ECO step first holds the routed tree to its slew aim.
 On extracted parasitics at SS, each clock net whose loads exceed 58 ps
 (the 60 ps aim less 2 ps) gets the smallest stronger driver of its family
-(buffers up to BUFx24, clock gates up to ICGx8DC) that brings its loads,
+(buffers up to BUFx24, clock gates up to ICGx8DC, in SLVT or LVT) that brings its loads,
 and the loads of the net on the driver's clock input, within that limit.
 Where the largest driver does not, a net of four loads or more is split:
 its driver gets a copy on the same input net, the loads are divided in two
 halves along the longer side of their spread, and each driver stands at
 the centre of its half. The tree keeps its depth. The edits are routed and
-extracted, in up to two rounds, and a round is kept only where it leaves
+extracted, in up to three rounds, and a round is kept only where it leaves
 fewer nets over the limit and no new slew or capacitance miss. Run 34,
 built without this step, missed the aim at 17 pins, up to 71.3 ps at the
 inputs of the ten buffers below lane 1's stage gate, whose root buffer
 drove 43 fF of wire over 105 um; the largest buffer alone left them at
-63.9 ps. On run 35 the step grew five drivers and split the root nets
-below the stage gates of lane 1 and of the north banks, and the worst
-clock pin is 57.7 ps.
+63.9 ps. On run 37 the step grew eleven buffers and one clock gate in
+three rounds, split no net, and left the worst clock pin at 58.9 ps.
 The ECO then balances the routed tree toward an aim of 55 ps in the
 flow's own measure, and keeps its edits only if their reroute stays free
-of slew, capacitance and slack misses; on run 35 the flow's spread was
-45.8 ps, and the step made no edit. A hold slack under the repair's 5 ps
-margin at any corner starts a round of timing repair: the split moved
-branches of lane 1's tree by a few ps and left scan paths between
-neighbours on them at +2.0 ps at FF, and the round's 673 hold buffers
-brought the worst hold to +7.9 ps.
+of slew, capacitance and slack misses; on run 37 it grew two cells and
+took the flow's spread from 58.1 to 53.5 ps. A hold slack under the
+repair's 5 ps margin at any corner starts a round of timing repair; on
+run 37 the worst hold stood at +5.2 ps and no round ran.
