@@ -166,6 +166,9 @@ of the routed tree reaches 50.4 ps at SS in the flow's measure, 0.4 ps
 over the 50 ps aim of the specification's tree table (49.2 ps on run 35);
 the tree's 60 ps aim and the sign-off's clock slew are met. The worst
 clock pin, 58.9 ps, is on stream out's net below a BUFx24 with too few
-loads to split. ``make mutant-proofs`` proved every mutant once the
-machine was free; a first run beside the sign-off hit the solver's
-300 s time-out on ``sr_req_reset``, which counts as a failure.
+loads to split. ``make mutant-proofs`` ran beside the sign-off: four proofs
+passed, and ``sr_req_reset`` reached the 300 s time-out, which counts as a
+failure, in that run and in a second one beside the landing checks. Run
+alone with a time-out of 900 s (``checks/formal/mutant_proof.py
+sr_req_reset --timeout 900``), still beside the landing checks, it passed
+in 388 s.

@@ -122,7 +122,8 @@ planes, and the edge at which the sequencer goes idle after the last beat.
 It needs no further assumption, because the registers refuse a size write
 while busy. `make mutant-proofs` takes about 10 minutes and is not part of
 the landing checks, since its solver time-outs could be reached on a loaded
-machine. `make mutant-proofs-fail` shows the `sr_req` proof failing with a
+machine: beside the landing checks, the `sr_req` proof took 388 s against
+its 300 s time-out and passed with `FORMAL_TIMEOUT=900` (R21). `make mutant-proofs-fail` shows the `sr_req` proof failing with a
 reset of one cycle, and the lemma left unproved without the helper on the
 idle edge.
 
